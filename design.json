@@ -1,0 +1,144 @@
+{
+  "top": "sms_tile",
+  "files": [
+    "rtl/sms_pkg.sv",
+    "rtl/sms_clock_gate.sv",
+    "rtl/sms_clock_mux.sv",
+    "rtl/sms_sync.sv",
+    "rtl/sms_reset_sync.sv",
+    "macros/fakeram_256x64.sv",
+    "macros/fakeregfile_64x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "port0_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port1_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port2_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port3_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port4_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port5_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port6_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "port7_clk",
+      "period_ns": 1.2045,
+      "target_ns": 1.2045
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "port0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port4_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port5_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port6_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "port7_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/sms_tile/setup.tcl",
+    "sdc": [
+      "constraints/sms_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

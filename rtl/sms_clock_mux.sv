@@ -1,0 +1,11 @@
+// Clock select between the functional and the scan clock
+module sms_clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic select,
+  output logic clk_out
+);
+
+  assign clk_out = select ? clk_b : clk_a;
+
+endmodule
