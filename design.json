@@ -6,6 +6,14 @@
     "rtl/sms_clock_mux.sv",
     "rtl/sms_sync.sv",
     "rtl/sms_reset_sync.sv",
+    "rtl/sms_async_fifo.sv",
+    "rtl/sms_link_rx.sv",
+    "rtl/sms_link_tx.sv",
+    "rtl/sms_route_table.sv",
+    "rtl/sms_ingress.sv",
+    "rtl/sms_egress.sv",
+    "rtl/sms_port_regs.sv",
+    "rtl/sms_port.sv",
     "macros/fakeram_256x64.sv",
     "macros/fakeregfile_64x64.sv"
   ],

@@ -4,7 +4,15 @@
     "rtl/sms_pkg.sv",
     "rtl/sms_clock_gate.sv",
     "rtl/sms_sync.sv",
-    "rtl/sms_reset_sync.sv"
+    "rtl/sms_reset_sync.sv",
+    "rtl/sms_async_fifo.sv",
+    "rtl/sms_link_rx.sv",
+    "rtl/sms_link_tx.sv",
+    "rtl/sms_route_table.sv",
+    "rtl/sms_ingress.sv",
+    "rtl/sms_egress.sv",
+    "rtl/sms_port_regs.sv",
+    "rtl/sms_port.sv"
   ],
   "inc": [],
   "clocks": [
