@@ -1,0 +1,403 @@
+aude-sms plan
+=============
+
+Design
+------
+
+aude-sms is the eight-port shared-memory switch tile of the accelerator interconnect chip, in
+ASAP7 at a core clock of 1.0625 GHz. Each port is one 53.125 Gb/s lane (64-bit flits at
+830.08 MHz), and the tile carries 425 Gb/s when every port runs at full load.
+
+A port partition (``sms_port``) registers the link flits at its pins on its own port clock and
+crosses them into core_clk through an 8-deep asynchronous FIFO. Its assembler collects 16 flits
+into one of CELL_BUFFERS ingress buffers, checks the framing and looks up the output port in a
+64-entry route table. Complete cells are offered to the top in arrival order through a 1,024-bit
+output register. On the way out, the partition captures a cell from the top's read register into
+one of its CELL_BUFFERS egress buffers, and a serializer moves it flit by flit through an egress
+FIFO back to the port clock.
+
+The top (``sms_tile``) stores every cell across sixteen 256x64 single-port banks, one 64-bit slice
+per bank, all sixteen at one address. A slot arbiter alternates write and read slots on
+successive core cycles and grants each round-robin over the eight ports, so the tile writes one
+cell and reads one every two core cycles (544 Gb/s of slot capacity for 425 Gb/s of load). A
+256-bit free map allocates cells, and eight pointer queues of 64 entries share one 64x64 two-port
+register file, one byte lane per output. Egress credits, one per free egress buffer, keep the top
+from reading a cell that its output has no room for. A request and acknowledge register port on
+cfg_clk reaches the route tables, the counters and the tile registers.
+
+The interface specification gives the ports, registers, protocols and reset rules. This document
+gives the sizes, floorplan, clocking and budgets, and derives the main margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - level
+     - module
+     - instances
+   * - top
+     - ``sms_tile``
+     - one, with 16 ``fakeram_256x64`` banks and one ``fakeregfile_64x64`` queue RAM
+   * - partition
+     - ``sms_port``
+     - ``u_port0`` to ``u_port7``, hardened once and placed eight times with no parameter
+       override
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 20 20
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - core_clk
+     - tile port, from the chip PLL
+     - 0.941 ns
+     - func
+   * - port0_clk to port7_clk (port_clk in the partition)
+     - tile ports, one per link layer
+     - 1.2045 ns (830.08 MHz +100 ppm)
+     - func
+   * - cfg_clk
+     - tile port
+     - 10 ns
+     - func
+   * - scan_clk
+     - tile port
+     - 10 ns
+     - shift
+
+The constraints use the +100 ppm port period, which is the shortest. In shift mode
+(scan_mode = 1, scan_en = 1) clock muxes at the tile select scan_clk for the core tree, each port
+clock and cfg_clk, so every flop shifts on scan_clk. The partition sees only its core_clk and
+port_clk pins, and its shift constraints create scan_clk on both.
+
+
+Slot pipeline
+-------------
+
+Edges of core_clk are counted from the edge e0 that registers the grant. Write slots fall on even
+edges and read slots on odd ones. Both pipelines reach the banks two edges after the grant, so
+the banks write on even and read on odd edges, and the queue RAM is written on even edges (write
+e2) and read on odd ones (read e0). It therefore never sees a read and a write in one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - edge
+     - write slot
+     - read slot
+   * - before e0
+     - partition pin flops hold wr_req and wr_dest, wr_data stable
+     - queue RAM read address settles from the grant logic
+   * - e0
+     - grant and write address registered, free-map bit cleared, tail and reserved count advanced
+     - grant registered, queue RAM captures the head of the granted queue, head advanced, credit
+       taken
+   * - e1
+     - crossbar output into the bank write-data registers, address register loaded
+     - queue RAM lane into the bank address register
+   * - e2
+     - banks write, queue RAM writes the entry, entry counted readable
+     - banks read, rd_valid flop of the owning partition set
+   * - e3
+     -
+     - read register captures, cell set free in the free map, partition registers rd_valid
+   * - e4
+     -
+     - egress buffer captures rd_data
+
+A new entry is first granted for reading at e3, after the queue RAM holds it, and its bank read
+comes at e5, after its bank write at e2. A freed cell is written again at e7 at the earliest. The
+grant and the queue RAM read address must settle in one cycle from registered inputs, which is
+the top's first critical path (estimated at about 630 ps at SS, not measured yet). A stage may be
+added on either side only if the two grant-to-bank latencies stay equal or differ by an even
+number of edges.
+
+A port granted in one write slot is not eligible in the next one, because its request takes three
+edges to fall (partition captures wr_gnt at e1, drops wr_req at e2, top pin flop at e3). A port
+needs a write slot only once in about 20 core cycles, so this costs nothing.
+
+
+Credit loop and egress FIFO depth
+---------------------------------
+
+An output sends without a gap only if the refill of a freed egress buffer reaches the port before
+the port has sent everything it holds. We count the loop from the edge r at which the serializer
+writes flit 16 of a cell into the egress FIFO and sets the rd_credit flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - step
+     - cycles
+     - time
+   * - partition rd_credit flop, top pin flop, credit counter
+     - 3 core
+     - 2.82 ns
+   * - wait for a read slot (parity)
+     - 1 core
+     - 0.94 ns
+   * - up to seven other outputs ahead in the round-robin, two cycles each
+     - 14 core
+     - 13.17 ns
+   * - read grant to egress capture (e0 to e4)
+     - 4 core
+     - 3.76 ns
+   * - first FIFO write
+     - 1 core
+     - 0.94 ns
+   * - FIFO write pointer into port_clk and the first tx flop
+     - 3 port
+     - 3.61 ns
+   * - FIFO read pointer back into core_clk before flit 16 could be written
+     - 3 core
+     - 2.82 ns
+   * - loop
+     -
+     - 28.08 ns
+
+The last row counts the serializer's own wait. In steady state the FIFO is full, so flit 16 of a
+cell enters only when the port pops the flit DEPTH places before it, and the core sees that pop
+three core cycles later. At that moment the port still holds the DEPTH flits in the FIFO, the
+CELL_BUFFERS - 1 cells in its other buffers, and the flit in its tx register, which is
+16 (CELL_BUFFERS - 1) + DEPTH + 1 flits at 1.2047 ns each. The other buffers are full by the time
+the serializer reaches them if one buffer's turnaround (the 23-cycle loop to the first write plus
+15 cycles to write the rest of the cell, 38 cycles or 35.76 ns) fits in CELL_BUFFERS cell times
+of 19.28 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 14 14 16
+
+   * - CELL_BUFFERS, FIFO depth
+     - port holds
+     - time
+     - loop
+     - slack
+     - turnaround slack
+   * - 3, 8
+     - 41 flits
+     - 49.39 ns
+     - 28.08 ns
+     - 21.31 ns (22 cycles)
+     - 22.07 ns
+   * - 2, 16
+     - 33 flits
+     - 39.76 ns
+     - 28.08 ns
+     - 11.68 ns (12 cycles)
+     - 2.79 ns
+   * - 2, 8 (not used)
+     - 25 flits
+     - 30.12 ns
+     - 28.08 ns
+     - 2.04 ns (2 cycles)
+     - 2.79 ns
+
+Both configurations in use cover the loop with room, so EGRESS_FIFO_DEPTH is 8 at three buffers
+and 16 at two. At two buffers the turnaround slack of 2.8 ns is small, because one buffer must be
+refilled and written out within two cell times. The ingress FIFO needs no such count, since the
+assembler reads a flit every core cycle and its 8 entries cover the pointer round trip at
++100 ppm. The workload run checks for gaps between cells at full load.
+
+
+Partition size and outline
+--------------------------
+
+The partition's count is a hand estimate at both legal values of CELL_BUFFERS. The first synthesis
+counts both, keeps the one nearest the planned 26,000 placed cells, and refits the outline from
+the measured area. No logic is added to reach a size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - flops
+     - CELL_BUFFERS = 3
+     - CELL_BUFFERS = 2
+   * - ingress buffers (1,024 each)
+     - 3,072
+     - 2,048
+   * - wr_data output register
+     - 1,024
+     - 1,024
+   * - egress buffers (1,024 each)
+     - 3,072
+     - 2,048
+   * - ingress FIFO (65 bits x 8)
+     - 520
+     - 520
+   * - egress FIFO (65 bits x depth)
+     - 520
+     - 1,040
+   * - route table (64 x 4)
+     - 256
+     - 256
+   * - counters (6 x 32)
+     - 192
+     - 192
+   * - link registers, configuration pins and cfg_rdata
+     - 208
+     - 208
+   * - pointers, synchronizers, control
+     - 250
+     - 250
+   * - flops in all
+     - 9,114
+     - 7,586
+   * - other cells (buffer and flit muxes, FIFO read muxes, route lookup, counters, register
+       read mux, clock gates, fanout buffers)
+     - about 7,800
+     - about 6,900
+   * - cells in all
+     - about 16,900
+     - about 14,500
+
+The flops are SDFHx1 (0.3645 um2), and the other cells average about 0.12 um2. At three buffers
+that gives 3,322 + 936, about 4,260 um2 of cells, and 8,190 um2 at 52% utilization. The tile is
+504 um wide and each row holds four partitions 8 um apart (4 x 120 + 3 x 8 = 504), so a partition
+is 120 um wide and 8,190 / 120 = 68 um tall, about 1:1.8. At two buffers the same count gives
+3,590 um2 and 58 um. Both hand counts fall well short of 26,000 cells, so three buffers are
+expected. The count and outline are not measured yet. The top's own logic was planned at 18,000
+placed cells and estimated by hand at about 30,000, which the first synthesis will also measure.
+
+The inner long edge carries the write and read buses, control and configuration, about 2,150 pins
+in 120 um (18 per um) on alternating M3 and M5 tracks. The outer edge carries the 132 link pins,
+port_clk and port_rst_n.
+
+
+Floorplan
+---------
+
+The tile is 504 um wide and, with 68 um partitions and a 150 um central strip, about 286 um tall.
+The north row holds ``u_port0`` to ``u_port3`` in R0 with their link pins on the north edge, and
+the south row ``u_port4`` to ``u_port7`` mirrored (MX) with their link pins on the south edge.
+Each partition is flush with its tile edge, and the rows are flush with the west and east edges.
+
+The strip between the rows holds one row of the 16 banks (16.72 x 42 um each, R0, pins on the west
+edge on M4, with M1 to M4 blocked over them), four under each partition column in bank order. Each
+bank has a channel of at most 10 um on its west side for its address, write-data and read
+registers and the last crossbar stage. The first two crossbar stages (north or south, then column
+pair) sit in logic bands above and below the bank row, so that no vertical cut of the strip
+carries more than 1,024 write bits. The arbiter, free map, queue control and the queue RAM
+(8.36 x 28 um) sit at the centre of the strip, between bank groups 1 and 2, and the register port
+at its west end with the cfg and scan pins on the west edge.
+
+Each partition orders its write and read bus pins by bank index, west to east, so that a bit
+leaves the partition near the column of its bank group. About 2,300 horizontal signals cross the
+middle of the strip (1,024 write bits, 1,024 read bits, configuration and control) against about
+3,400 M4 and M6 tracks in 150 um after straps, and over the banks only M6 runs east to west. The
+strip's height is set by these wires and is judged by the global-route congestion of the first
+tile placement (not measured yet).
+
+
+Boundary timing
+---------------
+
+Every partition pin of the write, read and configuration buses, wr_gnt, rd_valid and rd_credit is
+driven by a flop or captured into a flop next to the pin, on both sides. The core period is split
+between the levels and budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - path
+     - partition
+     - top
+   * - core buses, out of and into the partition
+     - 40% of 0.941 ns, 376 ps (its SDC sets 565 ps outside)
+     - 60%, 565 ps for the wires and the crossbar
+   * - link input
+     - input delay 843 ps at the pin, leaving 362 ps
+     - 783 ps at the tile port, 60 ps of wire to the partition pin
+   * - link output
+     - output delay 843 ps at the pin, leaving 362 ps
+     - 60 ps of wire, 783 ps outside the tile
+
+Setup uncertainty (30 ps core, 36 ps port) comes out of what is left. The write path from a
+partition pin through the three crossbar stages was estimated at 450 to 550 ps at SS, against
+565 - 30 = 535 ps, so it is the boundary path to watch (not measured yet). The register and scan
+ports have 4.0 ns of input and output delay on cfg_clk and scan_clk.
+
+
+Clock trees
+-----------
+
+The core tree is built at the tile from a root on the north edge, in the channel between
+``u_port1`` and ``u_port2``, so that the tree starts at the tile's centre. The partitions'
+core_clk pins are balanced against the top's own flops and the SRAM clock pins. The limits hold at
+SS with the 5% late derate, so the budget is set on latest arrivals:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - budget
+   * - root to each partition's core_clk pin, scan clock mux included
+     - at most 310 ps
+   * - partition pin to its latest flop
+     - at most 255 ps (mean about 220 ps, skew at most 70 ps)
+   * - root to latest flop with derate
+     - (310 + 255) x 1.05 = 593 ps, against 595 ps
+   * - skew across the hierarchy
+     - at most 100 ps
+   * - skew inside a partition
+     - at most 80 ps (budget 70 ps)
+
+The top's own flops and the SRAM clock pins are placed in the same arrival window, about 530 ps
+mean, so that boundary paths see at most 100 ps of skew. Each port tree is the partition's own,
+from its port_clk pin, with at most 350 ps of insertion and 80 ps of skew. The rx and tx flops
+sit next to their pins on a few leaf buffers, so their arrivals stay close to the mean from which
+the link budgets count. Each port clock's scan mux sits at the tile beside its link pins. None of
+these figures is measured yet.
+
+Hold uncertainty is 8 ps on every clock in both modes, and hold is checked at FF as well as SS.
+Hold buffers may take at most 8% of a partition's cell area and 10% of the top's, in both modes.
+They are expected on the read bus (8,192 partition inputs from one read register), at the 1,184
+bank inputs, and on shift paths between the port and core trees. SLVT cells are limited to 35% of
+cells.
+
+
+Power grid
+----------
+
+Each partition routes signals and supplies on M1 to M6. Its grid is M1 and M2 rails under the rows
+with M5 and M6 straps, and its VDD and VSS pins are its M6 straps. The tile routes on M1 to M7 and
+adds M7 straps over everything, joined to the partitions' M6 pins, and its supply pins are the M7
+straps. The SRAMs' M4 supply pins are joined by M5 straps of a macro grid. The static IR-drop
+limit of 3% is shared as 1.5% at each level, because the drops of the two levels add, with each
+SRAM taken at 3.5 mW. The IR drop of either level is not measured yet.
+
+
+Scan
+----
+
+Every functional flop has a synchronous reset so that it maps to a scan flop. Only the reset
+synchronizers' flops stay out of the chains, and their outputs are forced released while
+scan_mode = 1. Clock gates take scan_en on their test enable. Each partition has two chains, each
+crossing its port and core domains, with a lockup latch at each change of domain because the two
+trees deliver scan_clk with different insertion. The top has two chains of its own, which cross
+the core and cfg domains with lockup latches in the same way. Chain 2p+c is chain c of partition p
+on scan_in[2p+c] and scan_out[2p+c], and chains 16 and 17 are the top's.
+
+At three buffers a partition chain holds about 4,560 flops and a top chain about 1,700 (from a
+hand count of about 3,400 top flops), so a full load takes about 46 us at 10 ns. The flow stitches
+the chains, and a shift simulation through every chain checks them. Chain lengths are not measured
+yet.
+
+
+Protocol models
+---------------
+
+The findings of the Murphi models of the buffer protocol and of the slot pipeline are recorded in
+this section.
