@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases
 through it and recomputing its budgets. Each finding below was shown with a failing case, and the
 plan and the interface specification now carry its fix. Findings 13 to 15 came from a second pass
-over the reset and clock-crossing rules, and finding 16 was found by reasoning while the reset
-rules were written down. The bench runs named here are those of the testbench (``+test=...``), and
+over the reset and clock-crossing rules. Finding 16 was found by reasoning while the reset rules
+were written down, and its fix is in the RTL and the interface specification. The bench runs named here are those of the testbench (``+test=...``), and
 the assertions are SystemVerilog assertions inside the RTL, because the testbench does not reach
 inside the design.
 
@@ -149,11 +149,11 @@ inside the design.
        flit becomes flit 16 of the fragment. The receiver sees a well-framed cell whose flit 16 is
        zero and accepts it.
      - serious
-     - Open. A possible fix is a port-side count of the flits sent in the open cell, cleared only
-       by port_rst_n, so that after 15 flits the port sends a flit with tx_last = 0 before the
-       closing flit and the receiver sees a missing last.
-     - not covered yet. ``+test=reset_sweep`` reaches the case when it steps a core reset through
-       every flit of a transmitted cell, and it must then fail until the fix is made.
+     - The port side also keeps the flit count of the open cell, cleared only by port_rst_n.
+       After 15 flits it sends one flit with tx_last = 0 and data 0 ahead of the closing flit, so
+       the receiver sees a missing last and drops the fragment.
+     - ``+test=reset_sweep``, whose core resets must cut a transmitted cell after every flit
+       position including 15, with the testbench's link receiver checking framing and data
 
 Some cases were checked and needed no change. The aggregate load of 425 Gb/s uses 78% of the
 544 Gb/s of slot capacity. The round trip of each clock-crossing FIFO fits in 8 entries at

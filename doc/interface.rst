@@ -758,8 +758,9 @@ The domains of a partition are reset as follows:
 
 * port domain: port_rst_n (the framing flags rx_in_cell and tx_cell_open), and the AND of
   core_rst_n and port_rst_n (the port ends of both FIFOs and the valid bits of the link registers)
-* core domain: core_rst_n (the assembler, buffers, serializer, route table and counters), the AND
-  of the two resets (the core ends of both FIFOs) and port_rst_n (STATUS[8] and the egress discard)
+* core domain: core_rst_n (the assembler, buffers, serializer, route table and counters), and the
+  AND of the two resets (the core ends of both FIFOs, the assembler's unfinished cell, the egress
+  discard and STATUS[8])
 
 Each of these is synchronized separately into the clock that uses it. Both ends of a FIFO are
 therefore in reset while either raw reset is asserted, and their clearing is ordered. When one end
@@ -800,15 +801,17 @@ clears it. The FIFO is written only from flit 1 of a cell, so after any reset th
 receiving at the first whole cell.
 
 tx_cell_open is set when a flit with tx_last = 0 is sent and cleared when one with tx_last = 1 is
-sent, and only port_rst_n clears it. If the port side leaves a reset with tx_cell_open set, which
-happens only after core_rst_n alone cut a cell on tx, it first sends one closing flit with
-tx_valid = 1, tx_last = 1 and tx_data = 0, as soon as it leaves reset and before any flit of the
-next cell. The receiver then ends the fragment with an early last and drops it as a framing error,
-so the next cell arrives whole.
+sent, and only port_rst_n clears it, together with the count of flits sent in the open cell. If the
+port side leaves a reset with tx_cell_open set, which happens only after core_rst_n alone cut a
+cell on tx, it first sends one closing flit with tx_valid = 1, tx_last = 1 and tx_data = 0, as soon
+as it leaves reset and before any flit of the next cell. The receiver then ends the fragment with
+an early last and drops it as a framing error, so the next cell arrives whole.
 
-Note that when the cut falls after flit 15, the closing flit is the fragment's 16th flit and the
-receiver takes the fragment as a well-framed cell whose flit 16 is zero. This case is open (see the
-design review).
+When the fragment holds 15 flits, a closing flit alone would make it a well-framed cell whose flit
+16 is zero. The port therefore sends one flit with tx_last = 0 and tx_data = 0 first, on the cycle
+before the closing flit, and the receiver sees a missing last on flit 16 and drops everything up
+to and including the closing flit. For example, a core reset that cuts a cell after flit 9 gives
+one closing flit (10 flits in all), and one that cuts it after flit 15 gives two (17 flits in all).
 
 A port reset also resets the link partner's framing, because the link layer resets with
 port_rst_n. After a port reset both sides therefore start with a clean cell and no closing flit is
