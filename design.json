@@ -127,9 +127,22 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sms_tile_tb",
+    "files": [
+      "tb/sms_ref_pkg.sv",
+      "tb/sms_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/sms_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeregfile_64x64"
