@@ -1,0 +1,134 @@
+aude-sms integration notes
+==========================
+
+aude-sms is delivered as one hard tile, ``sms_tile``, with its eight port partitions
+(``sms_port``) and its 17 SRAMs inside. The chip places it 32 times. These notes list what the
+chip team gets and what it must provide. The ports, registers and reset rules are in the interface
+specification, and the floorplan and budgets in the plan.
+
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout. Nothing below is committed, since each view
+is a build output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 58
+
+   * - view
+     - levels
+     - contents
+   * - GDS
+     - tile
+     - routed tile with the partitions and SRAMs merged in
+   * - LEF
+     - tile, partition
+     - abstracts with pins and obstructions. The tile uses M1 to M7 and the partition M1 to M6.
+   * - Liberty
+     - tile, partition
+     - timing models for each mode (func, shift) and corner (SS at 0.63 V and 100 C, FF), one
+       file per mode and corner
+   * - netlist
+     - tile, partition
+     - Verilog after the last ECO, with scan chains stitched
+   * - SPEF
+     - tile, partition
+     - extracted parasitics for each corner
+   * - SDC
+     - tile, partition
+     - the constraints of each mode, as used for sign-off
+
+The tile is not signed off yet. Until it is, the views come from the best routed database, and the
+project's README lists what is still open.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - clock
+     - period
+     - notes
+   * - core_clk
+     - 0.941 ns
+     - from the chip PLL. Insertion inside the tile is at most 595 ps to the latest flop at SS.
+   * - port<p>_clk, p = 0 to 7
+     - 1.2047 ns
+     - 830.08 MHz +-100 ppm, one from each link layer, each asynchronous to the rest. The tile's
+       constraints use 1.2045 ns.
+   * - cfg_clk
+     - 10 ns
+     - register port, asynchronous
+   * - scan_clk
+     - 10 ns
+     - used only in shift mode
+
+Each link's rx and tx ports are timed against their own port clock, with 783 ps of input and
+output delay outside the tile counted from the mean clock arrival at the tile's link registers. The
+register and scan ports have 4.0 ns outside. The chip's timing of the link layer should take the
+tile's Liberty, which carries the tile's own insertion delay.
+
+
+Resets
+------
+
+core_rst_n, port0_rst_n to port7_rst_n and cfg_rst_n are active low and may be asserted and
+released asynchronously and in any order. Every flop in the tile is reset synchronously behind a
+reset synchronizer, so each clock must be running while its resets are held. The minimum
+assertion is 10 ns for core_rst_n and each port reset and 80 ns for cfg_rst_n. At power-up all
+resets are asserted together and held for at least 80 ns with every clock running.
+
+A port reset must also reset the framing of the link layer on that port, because after a port
+reset the tile assumes that the next flit in either direction starts a new cell. The other resets
+need nothing from the link layer.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - pins
+     - side
+   * - link 0 to 3 (rx, tx), port0_clk to port3_clk, port0_rst_n to port3_rst_n
+     - north edge, above partitions ``u_port0`` to ``u_port3`` from west to east
+   * - link 4 to 7, port4_clk to port7_clk, port4_rst_n to port7_rst_n
+     - south edge, below ``u_port4`` to ``u_port7`` from west to east
+   * - core_clk
+     - middle of the north edge, in the channel between ``u_port1`` and ``u_port2``
+   * - core_rst_n, cfg_*, scan_*
+     - west edge
+   * - VDD, VSS
+     - M7 straps over the whole tile
+
+Each port clock enters beside its own link pins. The tile is 504 um wide and about 286 um tall.
+The height is a hand estimate that the first synthesis refits, so it is not final.
+
+
+Modes
+-----
+
+The tile has two modes. In func, scan_mode and scan_en are 0. In shift, both are 1 and clock
+muxes at the tile select scan_clk for the core clock, every port clock and cfg_clk. scan_mode is
+static and also forces every reset synchronizer released. There are 18 scan chains: chain 2p+c is
+chain c of partition p on scan_in[2p+c] and scan_out[2p+c], and chains 16 and 17 belong to the
+top. Shift is the only scan mode that is timed. Capture is not constrained or signed off.
+
+
+Estimates
+---------
+
+The SRAM views of the kit have a typical corner only. Timing through the banks and the queue RAM
+is therefore taken from that view with a 10% derate at SS and FF, and every figure that rests on it
+(the bank read and write paths, the queue RAM address path, and the tile Liberty arcs through
+them) is an estimate. The static IR-drop analysis takes each SRAM at 3.5 mW rather than a measured
+power. The tile Liberty times the partitions by their own Liberty views, so paths inside a
+partition are left out of the tile's slack, and flat timing across the hierarchy is a separate run.
+None of the tile's timing, power or area figures is measured yet.
