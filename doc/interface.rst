@@ -13,7 +13,7 @@ sees at its own pins.
 Figures
 -------
 
-These are the numbers that verification uses. They are not repeated elsewhere in this document.
+These are the numbers that verification uses. The sections below give the rules behind them.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,8 @@ A dropped cell is counted once, by the first reason in the order framing, no buf
 also finds no free buffer counts in RX_DROP_NO_BUFFER only, and a cell with an invalid route and an
 early last counts in RX_DROP_FRAMING only. A cell with correct framing, a free buffer and a valid
 route is counted in RX_CELLS when its 16th flit arrives and is offered to the top. Every cell that
-arrives outside a reset is therefore counted in exactly one of the four counters.
+arrives outside a reset is therefore counted exactly once, in RX_CELLS or in one of the three
+drop counters.
 
 Complete cells are offered to the top in the order they arrived, so a cell that waits for a free
 cell in the store holds back the cells behind it on the same input.
@@ -778,7 +779,9 @@ overwrite FIFO entries.
 The top and each partition synchronize core_rst_n separately, so they can see it one core edge
 apart. Nothing is in flight across the boundary at that point, because a pulse sent by the side
 still running is ignored by the side in reset, and after a reset no request, read or credit exists
-until the queues and buffers fill again.
+until the queues and buffers fill again. The register port starts its first access after a core
+reset at the first edge after the top's release, and a partition registers that strobe one edge
+later, when its own release has been seen too.
 
 No transfer is accepted while the logic behind it is in reset:
 
@@ -872,7 +875,11 @@ Register access during each reset
        when it is asserted, waits until the core reset has ended and is then performed exactly
        once. A write takes effect after the reset (so a route entry written this way survives),
        and a read returns the value after the reset (counters 0, FREE_CELLS 256, CREDITS
-       CELL_BUFFERS). cfg_ack rises at the third or fourth cfg_clk edge after the core-side access completes.
+       CELL_BUFFERS). cfg_ack rises at the third or fourth cfg_clk edge after the core-side access
+       completes. An access that the core side completed before the reset is seen returns its
+       result normally, and a register it wrote is then cleared by the reset like any other. In the
+       handshake table the core side completes before c2, so a core reset asserted after c2 does
+       not change the access, and one asserted between c1 and c2 may fall on either side.
    * - port<p>_rst_n
      - Served normally, since the core side of the partition keeps running. STATUS[8] reads 1.
    * - cfg_rst_n
