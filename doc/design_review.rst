@@ -5,9 +5,9 @@ The plan was reviewed against the requirements before any design work, by workin
 through it and recomputing its budgets. Each finding below was shown with a failing case, and the
 plan and the interface specification now carry its fix. Findings 13 to 15 came from a second pass
 over the reset and clock-crossing rules. Finding 16 was found by reasoning while the reset rules
-were written down, and its fix is in the RTL and the interface specification. The bench runs named here are those of the testbench (``+test=...``), and
-the assertions are SystemVerilog assertions inside the RTL, because the testbench does not reach
-inside the design.
+were written down, and its fix is in the RTL and the interface specification. The bench runs named
+here are those of the testbench (``+test=...``), and the assertions are SystemVerilog assertions
+inside the RTL, because the testbench does not reach inside the design.
 
 .. list-table::
    :header-rows: 1
