@@ -14,6 +14,15 @@
     "rtl/sms_egress.sv",
     "rtl/sms_port_regs.sv",
     "rtl/sms_port.sv",
+    "rtl/sms_slot_arbiter.sv",
+    "rtl/sms_free_map.sv",
+    "rtl/sms_queue_ctrl.sv",
+    "rtl/sms_queue_ram.sv",
+    "rtl/sms_bank.sv",
+    "rtl/sms_write_xbar.sv",
+    "rtl/sms_read_reg.sv",
+    "rtl/sms_reg_port.sv",
+    "rtl/sms_tile.sv",
     "macros/fakeram_256x64.sv",
     "macros/fakeregfile_64x64.sv"
   ],

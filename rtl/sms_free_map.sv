@@ -1,0 +1,85 @@
+// Free-cell bitmap. A bit is cleared when its cell is allocated at write e0 and set again when
+// the cell's read reaches the read register at read e3, and both happen only on even edges. The
+// lowest free index and the any-free flag are registered from the bitmap at every edge, so the
+// values seen by a write slot already include the previous even edge.
+module sms_free_map
+  import sms_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic allocate,
+  input  logic release_valid,
+  input  logic [CELL_ADDR_BITS-1:0] release_cell,
+  output logic [CELL_ADDR_BITS-1:0] free_cell,
+  output logic any_free,
+  output logic [CELL_ADDR_BITS:0] free_count
+);
+
+  logic [NUM_CELLS-1:0] free_bits;
+
+  // Priority tree, level k holds one node per 2^k cells
+  logic [NUM_CELLS-1:0] node_any [0:CELL_ADDR_BITS];
+  logic [CELL_ADDR_BITS-1:0] node_index [0:CELL_ADDR_BITS][0:NUM_CELLS-1];
+
+  // Bitmap
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < NUM_CELLS; i++) begin
+      if (!rst_n) begin
+        free_bits[i] <= 1'b1;
+      end else if (allocate && free_cell == i[CELL_ADDR_BITS-1:0]) begin
+        free_bits[i] <= 1'b0;
+      end else if (release_valid && release_cell == i[CELL_ADDR_BITS-1:0]) begin
+        free_bits[i] <= 1'b1;
+      end
+    end
+  end
+
+  // Lowest free cell
+  always_comb begin
+    node_any = '{default: '0};
+    node_index = '{default: '{default: '0}};
+    for (int i = 0; i < NUM_CELLS; i++) begin
+      node_any[0][i] = free_bits[i];
+    end
+    for (int k = 1; k <= CELL_ADDR_BITS; k++) begin
+      for (int n = 0; n < (NUM_CELLS >> k); n++) begin
+        node_any[k][n] = node_any[k-1][2*n] | node_any[k-1][2*n+1];
+        if (node_any[k-1][2*n]) begin
+          node_index[k][n] = node_index[k-1][2*n];
+        end else begin
+          node_index[k][n] = node_index[k-1][2*n+1] | CELL_ADDR_BITS'(1 << (k - 1));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_cell <= '0;
+      any_free <= 1'b1;
+    end else begin
+      free_cell <= node_index[CELL_ADDR_BITS][0];
+      any_free <= node_any[CELL_ADDR_BITS][0];
+    end
+  end
+
+  // Count for FREE_CELLS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= (CELL_ADDR_BITS + 1)'(NUM_CELLS);
+    end else if (allocate && !release_valid) begin
+      free_count <= free_count - 1'b1;
+    end else if (release_valid && !allocate) begin
+      free_count <= free_count + 1'b1;
+    end
+  end
+
+  // A cell is owned once: allocated only while free, freed only while allocated
+  always @(posedge clk) begin
+    assert (!rst_n || !allocate || (any_free && free_bits[free_cell]));
+    assert (!rst_n || !release_valid || !free_bits[release_cell]);
+    assert (!rst_n || !(allocate && release_valid && free_cell == release_cell));
+    assert (!rst_n || (free_count == (CELL_ADDR_BITS + 1)'($countones(free_bits))));
+  end
+
+endmodule

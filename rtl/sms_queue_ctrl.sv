@@ -1,0 +1,111 @@
+// Pointer queues of the eight outputs. The reserved count and the tail rise at write e0 and the
+// readable count at write e2, when the entry lands in the queue RAM; a read grant at read e0 takes
+// the head entry and lowers both counts. The full flag is registered at odd edges, after any read
+// of that edge, so the write slot at the next even edge sees the exact reserved count.
+module sms_queue_ctrl
+  import sms_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic write_phase,
+  input  logic [NUM_PORTS-1:0] allocate_queue,
+  input  logic [NUM_PORTS-1:0] read_grant,
+  input  logic write_commit,
+  input  logic [PORT_BITS-1:0] write_queue,
+  output logic [NUM_PORTS-1:0] queue_full,
+  output logic [NUM_PORTS-1:0] readable_available,
+  output logic [QUEUE_INDEX_BITS-1:0] read_row,
+  output logic [QUEUE_INDEX_BITS-1:0] write_row,
+  output logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] queue_length
+);
+
+  logic [NUM_PORTS-1:0][QUEUE_INDEX_BITS-1:0] head;
+  logic [NUM_PORTS-1:0][QUEUE_INDEX_BITS-1:0] tail;
+  logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] reserved;
+  logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] readable;
+  logic [NUM_PORTS-1:0] readable_increment;
+  logic [QUEUE_INDEX_BITS-1:0] allocate_row;
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      readable_increment[o] = write_commit && write_queue == o[PORT_BITS-1:0];
+    end
+  end
+
+  // Pointers and counts
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (!rst_n) begin
+        head[o] <= '0;
+        tail[o] <= '0;
+        reserved[o] <= '0;
+        readable[o] <= '0;
+      end else begin
+        if (allocate_queue[o]) begin
+          tail[o] <= tail[o] + 1'b1;
+          reserved[o] <= reserved[o] + 1'b1;
+        end else if (read_grant[o]) begin
+          reserved[o] <= reserved[o] - 1'b1;
+        end
+        if (read_grant[o]) begin
+          head[o] <= head[o] + 1'b1;
+        end
+        if (readable_increment[o]) begin
+          readable[o] <= readable[o] + 1'b1;
+        end else if (read_grant[o]) begin
+          readable[o] <= readable[o] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Full flags for the next write slot
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (!rst_n) begin
+        queue_full[o] <= 1'b0;
+      end else if (!write_phase) begin
+        queue_full[o] <= reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !read_grant[o];
+      end
+    end
+  end
+
+  // Readable after this edge, for the read eligibility registered at even edges
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      readable_available[o] = (readable[o] != '0) | readable_increment[o];
+    end
+  end
+
+  // Queue RAM rows
+  always_comb begin
+    read_row = '0;
+    allocate_row = '0;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      read_row = read_row | (read_grant[o] ? head[o] : '0);
+      allocate_row = allocate_row | (allocate_queue[o] ? tail[o] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_row <= '0;
+    end else if (allocate_queue != '0) begin
+      write_row <= allocate_row;
+    end
+  end
+
+  assign queue_length = readable;
+
+  // Counts stay within the queue
+  always @(posedge clk) begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      assert (!rst_n || (reserved[o] <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+      assert (!rst_n || (readable[o] <= reserved[o]));
+      assert (!rst_n || !(allocate_queue[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+      assert (!rst_n || !(read_grant[o] && readable[o] == '0));
+      assert (!rst_n || !(allocate_queue[o] && read_grant[o]));
+    end
+  end
+
+endmodule
