@@ -30,6 +30,7 @@ module sms_async_fifo #(
   logic [POINTER_BITS-1:0] read_binary_next;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] read_gray_synced;
+  logic [POINTER_BITS-1:0] read_gray_lapped;
 
   // Write pointer
   assign write_binary_next = write_binary + 1'b1;
@@ -55,7 +56,8 @@ module sms_async_fifo #(
     end
   end
 
-  // Full when the write pointer is one lap ahead of the read pointer
+  // Full when the write pointer is one lap ahead of the read pointer, and while the write end is in
+  // reset
   sms_sync #(
     .WIDTH(POINTER_BITS)
   ) u_read_pointer_sync (
@@ -64,7 +66,8 @@ module sms_async_fifo #(
     .q(read_gray_synced)
   );
 
-  assign write_full = write_gray == {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2], read_gray_synced[POINTER_BITS-3:0]};
+  assign read_gray_lapped = {~read_gray_synced[POINTER_BITS-1:POINTER_BITS-2], read_gray_synced[POINTER_BITS-3:0]};
+  assign write_full = !write_reset_n || write_gray == read_gray_lapped;
 
   // Read pointer
   assign read_binary_next = read_binary + 1'b1;
@@ -92,10 +95,12 @@ module sms_async_fifo #(
   assign read_data = storage[read_binary[INDEX_BITS-1:0]];
 
   // Overrun and underrun
-  assert property (@(posedge write_clk) disable iff (!write_reset_n) !(write_enable && write_full))
+  assert property (@(posedge write_clk) disable iff (!write_reset_n)
+    !(write_enable && write_full))
     else $error("sms_async_fifo: write while full");
 
-  assert property (@(posedge read_clk) disable iff (!read_reset_n) !(read_enable && !read_valid))
+  assert property (@(posedge read_clk) disable iff (!read_reset_n)
+    !(read_enable && !read_valid))
     else $error("sms_async_fifo: read while empty");
 
 endmodule

@@ -74,7 +74,7 @@ module sms_egress
   // Serializer
   assign drain_ready = buffer_full[drain_pointer];
   assign last_flit = flit_index == LAST_FLIT;
-  assign fifo_write = crossing_reset_n && drain_ready && !fifo_full;
+  assign fifo_write = drain_ready && !fifo_full;
   assign fifo_data = {last_flit, buffer_word[drain_pointer][flit_index]};
   assign cell_sent = fifo_write && last_flit;
   assign cell_discarded = !crossing_reset_n && drain_ready;
@@ -126,28 +126,33 @@ module sms_egress
   end
 
   // Capture exactly two edges after the rd_valid pin was set, and at no other edge
-  for (genvar buffer = 0; buffer < CELL_BUFFERS; buffer++) begin : g_capture_check
-    logic [CELL_BITS-1:0] buffer_cell;
+  logic [CELL_BITS-1:0] buffer_cell [CELL_BUFFERS];
 
+  for (genvar buffer = 0; buffer < CELL_BUFFERS; buffer++) begin : g_capture_check
     for (genvar word = 0; word < FLITS_PER_CELL; word++) begin : g_word
-      assign buffer_cell[word*FLIT_BITS +: FLIT_BITS] = buffer_word[buffer][word];
+      assign buffer_cell[buffer][word*FLIT_BITS +: FLIT_BITS] = buffer_word[buffer][word];
     end
 
-    assert property (@(posedge core_clk) disable iff (!core_reset_n) ($past(rd_valid) && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> buffer_cell == $past(rd_data))
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      ($past(rd_valid) && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> buffer_cell[buffer] == $past(rd_data))
       else $error("sms_egress: buffer %0d did not capture rd_data at e4", buffer);
 
-    assert property (@(posedge core_clk) disable iff (!core_reset_n) !(capture && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> $stable(buffer_cell))
+    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+      !(capture && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> $stable(buffer_cell[buffer]))
       else $error("sms_egress: buffer %0d changed outside its capture edge", buffer);
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) rd_valid |=> capture)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    rd_valid |=> capture)
     else $error("sms_egress: rd_valid pin not registered");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) capture |-> $past(rd_valid))
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    capture |-> $past(rd_valid))
     else $error("sms_egress: capture without rd_valid");
 
   // Never into a buffer that still holds an unsent cell
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) capture |-> !buffer_full[fill_pointer])
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    capture |-> !buffer_full[fill_pointer])
     else $error("sms_egress: cell captured into a full buffer");
 
   // Credits only for freed buffers, and never more than the buffers filled
@@ -161,10 +166,12 @@ module sms_egress
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) rd_credit |-> $past(free))
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    rd_credit |-> $past(free))
     else $error("sms_egress: rd_credit without a freed buffer");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) credit_balance >= 0)
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    credit_balance >= 0)
     else $error("sms_egress: more credits returned than buffers filled");
 
 endmodule

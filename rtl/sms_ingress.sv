@@ -1,8 +1,8 @@
 // Cell assembler and ingress buffers. Each flit from the ingress FIFO is registered and written into
 // one word of the current buffer, whose words each sit behind their own clock gate, while the
 // assembler checks the framing and looks up the route at the first flit. Buffers are taken in ring
-// order, so complete cells leave in arrival order through the wr_data register, which holds the cell
-// and its destination with wr_req until wr_gnt is captured.
+// order, so complete cells leave in arrival order through the wr_data register. A buffer stays
+// allocated until the grant of its cell is captured.
 module sms_ingress
   import sms_pkg::*;
 (
@@ -19,7 +19,7 @@ module sms_ingress
   output logic [PORT_BITS-1:0] wr_dest,
   output logic [CELL_BITS-1:0] wr_data,
   input  logic wr_gnt,
-  output logic cell_requested,
+  output logic cell_complete,
   output logic drop_framing,
   output logic drop_route,
   output logic drop_no_buffer,
@@ -34,13 +34,13 @@ module sms_ingress
   logic [FLIT_BITS-1:0] flit_data;
   logic [FLIT_INDEX_BITS-1:0] flit_index;
   logic discarding;
-  logic cell_buffered;
+  logic buffer_taken;
   logic route_valid;
+  logic cell_buffered;
   logic [PORT_BITS-1:0] route_port;
   logic framed_flit;
   logic last_expected;
   logic cell_end;
-  logic cell_complete;
   logic buffer_free;
   logic write_flit;
   logic [BUFFER_INDEX_BITS-1:0] fill_pointer;
@@ -74,9 +74,9 @@ module sms_ingress
   assign last_expected = flit_index == LAST_FLIT;
   assign cell_end = framed_flit && flit_last && last_expected;
   assign drop_framing = framed_flit && (flit_last != last_expected);
-  assign drop_no_buffer = cell_end && !cell_buffered;
-  assign drop_route = cell_end && cell_buffered && !route_valid;
-  assign cell_complete = cell_end && cell_buffered && route_valid;
+  assign drop_no_buffer = cell_end && !buffer_taken;
+  assign drop_route = cell_end && buffer_taken && !route_valid;
+  assign cell_complete = cell_end && cell_buffered;
 
   // Route lookup at the first flit
   assign lookup_index = flit_data[ROUTE_INDEX_BITS-1:0];
@@ -87,7 +87,7 @@ module sms_ingress
     if (!crossing_reset_n) begin
       flit_index <= '0;
       discarding <= 1'b0;
-      cell_buffered <= 1'b0;
+      buffer_taken <= 1'b0;
       route_valid <= 1'b0;
       route_port <= '0;
     end else if (flit_valid) begin
@@ -95,12 +95,12 @@ module sms_ingress
         discarding <= !flit_last;
       end else if (flit_last || last_expected) begin
         flit_index <= '0;
-        cell_buffered <= 1'b0;
+        buffer_taken <= 1'b0;
         discarding <= !flit_last;
       end else begin
         flit_index <= flit_index + 1'b1;
         if (flit_index == '0) begin
-          cell_buffered <= buffer_free;
+          buffer_taken <= buffer_free;
           route_valid <= lookup_entry[PORT_BITS];
           route_port <= lookup_entry[PORT_BITS-1:0];
         end
@@ -108,10 +108,12 @@ module sms_ingress
     end
   end
 
-  // Buffer ring
-  assign buffer_free = complete_count != CREDIT_BITS'(CELL_BUFFERS);
+  // Buffer ring. Flit 1 goes into the free buffer before its route is known, which is harmless
+  // because a cell with an invalid route writes nothing more and leaves the buffer free.
+  assign cell_buffered = buffer_taken && route_valid;
+  assign buffer_free = complete_count + CREDIT_BITS'(wr_req) != CREDIT_BITS'(CELL_BUFFERS);
   assign write_flit = framed_flit && (cell_buffered || (flit_index == '0 && buffer_free));
-  assign buffers_held = complete_count + CREDIT_BITS'(cell_buffered);
+  assign buffers_held = complete_count + CREDIT_BITS'(wr_req) + CREDIT_BITS'(cell_buffered);
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -170,7 +172,6 @@ module sms_ingress
   // Write request. The grant is registered at the pin, and the next complete cell is loaded in the
   // edge that drops the old request, so wr_req stays high for back-to-back cells.
   assign load = complete_count != '0 && (!wr_req || grant);
-  assign cell_requested = load;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -213,11 +214,13 @@ module sms_ingress
     assign wr_data[word*FLIT_BITS +: FLIT_BITS] = stored;
   end
 
-  // Grant only for a pending request, and a cell is loaded only over a granted one
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) grant |-> wr_req)
+  // Grant only for a pending request, which holds until its grant
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    grant |-> wr_req)
     else $error("sms_ingress: wr_gnt without wr_req");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n) (wr_req && !grant) |=> (wr_req && $stable(wr_data) && $stable(wr_dest)))
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    (wr_req && !grant) |=> (wr_req && $stable(wr_data) && $stable(wr_dest)))
     else $error("sms_ingress: request changed before its grant");
 
 endmodule

@@ -61,7 +61,7 @@ module sms_port
   logic [PORT_BITS:0] route_write_entry;
   logic [PORT_BITS:0] route_read_entry;
 
-  logic cell_requested;
+  logic cell_complete;
   logic drop_framing;
   logic drop_route;
   logic drop_no_buffer;
@@ -147,7 +147,7 @@ module sms_port
     .wr_dest(wr_dest),
     .wr_data(wr_data),
     .wr_gnt(wr_gnt),
-    .cell_requested(cell_requested),
+    .cell_complete(cell_complete),
     .drop_framing(drop_framing),
     .drop_route(drop_route),
     .drop_no_buffer(drop_no_buffer),
@@ -224,7 +224,7 @@ module sms_port
     .route_index(route_index),
     .route_write_entry(route_write_entry),
     .route_read_entry(route_read_entry),
-    .rx_cell(cell_requested),
+    .rx_cell(cell_complete),
     .rx_drop_framing(drop_framing),
     .rx_drop_route(drop_route),
     .rx_drop_no_buffer(drop_no_buffer),
