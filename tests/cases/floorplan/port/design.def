@@ -40,17 +40,17 @@ PINS 22 ;
     + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 600 2160 ) N ;
   - rx_valid + NET rx_valid + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1200 2160 ) N ;
-  - tx_valid + NET tx_valid + DIRECTION OUTPUT + USE SIGNAL
+  - tx_valid + NET n_tx_valid + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1800 2160 ) N ;
-  - wr_data[0] + NET wr_data[0] + DIRECTION OUTPUT + USE SIGNAL
+  - wr_data[0] + NET n_count + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 300 0 ) N ;
   - rd_data[0] + NET rd_data[0] + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 500 0 ) N ;
-  - wr_data[64] + NET wr_data[64] + DIRECTION OUTPUT + USE SIGNAL
+  - wr_data[64] + NET n_egress_state + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 900 0 ) N ;
   - rd_data[64] + NET rd_data[64] + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1100 0 ) N ;
-  - wr_req + NET wr_req + DIRECTION OUTPUT + USE SIGNAL
+  - wr_req + NET n_state + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1500 0 ) N ;
   - rd_valid + NET rd_valid + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1700 0 ) N ;
