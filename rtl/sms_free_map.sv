@@ -1,13 +1,14 @@
-// Free-cell bitmap. A bit is cleared when its cell is allocated at write e0 and set again when
-// the cell's read reaches the read register at read e3, and both happen only on even edges. The
-// lowest free index and the any-free flag are registered from the bitmap at every edge, so the
-// values seen by a write slot already include the previous even edge.
+// Free-cell bitmap. The cell allocated by a write grant at e0 is cleared at e1, and a cell is set
+// free again when its read reaches the read register at read e3. The lowest free index and the
+// any-free flag are registered from the bitmap with the cell still waiting to be cleared masked
+// out, so the write slot at the next even edge never sees it as free.
 module sms_free_map
   import sms_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic allocate,
+  input  logic [CELL_ADDR_BITS-1:0] allocate_cell,
   input  logic release_valid,
   input  logic [CELL_ADDR_BITS-1:0] release_cell,
   output logic [CELL_ADDR_BITS-1:0] free_cell,
@@ -16,6 +17,7 @@ module sms_free_map
 );
 
   logic [NUM_CELLS-1:0] free_bits;
+  logic [NUM_CELLS-1:0] search_bits;
 
   // Priority tree, level k holds one node per 2^k cells
   logic [NUM_CELLS-1:0] node_any [0:CELL_ADDR_BITS];
@@ -26,7 +28,7 @@ module sms_free_map
     for (int i = 0; i < NUM_CELLS; i++) begin
       if (!rst_n) begin
         free_bits[i] <= 1'b1;
-      end else if (allocate && free_cell == i[CELL_ADDR_BITS-1:0]) begin
+      end else if (allocate && allocate_cell == i[CELL_ADDR_BITS-1:0]) begin
         free_bits[i] <= 1'b0;
       end else if (release_valid && release_cell == i[CELL_ADDR_BITS-1:0]) begin
         free_bits[i] <= 1'b1;
@@ -36,10 +38,16 @@ module sms_free_map
 
   // Lowest free cell
   always_comb begin
+    for (int i = 0; i < NUM_CELLS; i++) begin
+      search_bits[i] = free_bits[i] && !(allocate && allocate_cell == i[CELL_ADDR_BITS-1:0]);
+    end
+  end
+
+  always_comb begin
     node_any = '{default: '0};
     node_index = '{default: '{default: '0}};
     for (int i = 0; i < NUM_CELLS; i++) begin
-      node_any[0][i] = free_bits[i];
+      node_any[0][i] = search_bits[i];
     end
     for (int k = 1; k <= CELL_ADDR_BITS; k++) begin
       for (int n = 0; n < (NUM_CELLS >> k); n++) begin
@@ -76,10 +84,9 @@ module sms_free_map
 
   // A cell is owned once: allocated only while free, freed only while allocated
   always @(posedge clk) begin
-    assert (!rst_n || !allocate || (any_free && free_bits[free_cell]));
+    assert (!rst_n || !allocate || free_bits[allocate_cell]);
     assert (!rst_n || !release_valid || !free_bits[release_cell]);
-    assert (!rst_n || !(allocate && release_valid && free_cell == release_cell));
-    assert (!rst_n || (free_count == (CELL_ADDR_BITS + 1)'($countones(free_bits))));
+    assert (!rst_n || !(allocate && release_valid));
   end
 
 endmodule

@@ -1,17 +1,18 @@
-// Pointer queues of the eight outputs. The reserved count and the tail rise at write e0 and the
-// readable count at write e2, when the entry lands in the queue RAM; a read grant at read e0 takes
-// the head entry and lowers both counts. The full flag is registered at odd edges, after any read
-// of that edge, so the write slot at the next even edge sees the exact reserved count.
+// Pointer queues of the eight outputs. A write granted at e0 raises the tail and the reserved
+// count at e1 and the readable count at e2, when its entry lands in the queue RAM, and a read
+// grant at read e0 takes the head entry and lowers both counts. The full flag is registered at
+// odd edges from the counts and both updates of that edge, so the write slot at the next even
+// edge sees the exact reserved count without an adder in its grant cycle.
 module sms_queue_ctrl
   import sms_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic write_phase,
-  input  logic [NUM_PORTS-1:0] allocate_queue,
-  input  logic [NUM_PORTS-1:0] read_grant,
+  input  logic write_load,
   input  logic write_commit,
   input  logic [PORT_BITS-1:0] write_queue,
+  input  logic [NUM_PORTS-1:0] read_grant,
   output logic [NUM_PORTS-1:0] queue_full,
   output logic [NUM_PORTS-1:0] readable_available,
   output logic [QUEUE_INDEX_BITS-1:0] read_row,
@@ -23,11 +24,12 @@ module sms_queue_ctrl
   logic [NUM_PORTS-1:0][QUEUE_INDEX_BITS-1:0] tail;
   logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] reserved;
   logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] readable;
+  logic [NUM_PORTS-1:0] reserved_increment;
   logic [NUM_PORTS-1:0] readable_increment;
-  logic [QUEUE_INDEX_BITS-1:0] allocate_row;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
+      reserved_increment[o] = write_load && write_queue == o[PORT_BITS-1:0];
       readable_increment[o] = write_commit && write_queue == o[PORT_BITS-1:0];
     end
   end
@@ -41,10 +43,12 @@ module sms_queue_ctrl
         reserved[o] <= '0;
         readable[o] <= '0;
       end else begin
-        if (allocate_queue[o]) begin
+        if (reserved_increment[o]) begin
           tail[o] <= tail[o] + 1'b1;
+        end
+        if (reserved_increment[o] && !read_grant[o]) begin
           reserved[o] <= reserved[o] + 1'b1;
-        end else if (read_grant[o]) begin
+        end else if (read_grant[o] && !reserved_increment[o]) begin
           reserved[o] <= reserved[o] - 1'b1;
         end
         if (read_grant[o]) begin
@@ -65,7 +69,8 @@ module sms_queue_ctrl
       if (!rst_n) begin
         queue_full[o] <= 1'b0;
       end else if (!write_phase) begin
-        queue_full[o] <= reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH) && !read_grant[o];
+        queue_full[o] <= !read_grant[o] && (reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)
+                                            || (reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH - 1)));
       end
     end
   end
@@ -80,18 +85,16 @@ module sms_queue_ctrl
   // Queue RAM rows
   always_comb begin
     read_row = '0;
-    allocate_row = '0;
     for (int o = 0; o < NUM_PORTS; o++) begin
       read_row = read_row | (read_grant[o] ? head[o] : '0);
-      allocate_row = allocate_row | (allocate_queue[o] ? tail[o] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_row <= '0;
-    end else if (allocate_queue != '0) begin
-      write_row <= allocate_row;
+    end else if (write_load) begin
+      write_row <= tail[write_queue];
     end
   end
 
@@ -102,9 +105,8 @@ module sms_queue_ctrl
     for (int o = 0; o < NUM_PORTS; o++) begin
       assert (!rst_n || (reserved[o] <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
       assert (!rst_n || (readable[o] <= reserved[o]));
-      assert (!rst_n || !(allocate_queue[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+      assert (!rst_n || !(reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
       assert (!rst_n || !(read_grant[o] && readable[o] == '0));
-      assert (!rst_n || !(allocate_queue[o] && read_grant[o]));
     end
   end
 

@@ -21,7 +21,6 @@ module sms_slot_arbiter
   output logic write_phase,
   output logic [NUM_PORTS-1:0] write_grant,
   output logic write_allocate,
-  output logic [NUM_PORTS-1:0] allocate_queue,
   output logic [NUM_PORTS-1:0] drop_queue,
   output logic [NUM_PORTS-1:0] read_grant,
 
@@ -39,14 +38,34 @@ module sms_slot_arbiter
   output logic [NUM_PORTS-1:0][CREDIT_BITS-1:0] credits
 );
 
-  // Lowest requester at or after the round-robin position
+  // Ports above the lowest set bit
+  function automatic logic [NUM_PORTS-1:0] above(input logic [NUM_PORTS-1:0] port);
+    logic [NUM_PORTS-1:0] after;
+    after[0] = 1'b0;
+    for (int i = 1; i < NUM_PORTS; i++) begin
+      after[i] = after[i-1] | port[i-1];
+    end
+    return after;
+  endfunction
+
+  // Round-robin pick. Port j is ahead of port i when it comes first in the order that starts
+  // after the last grant; that order depends only on the registered position, so the requests
+  // pass just one AND-OR level.
   function automatic logic [NUM_PORTS-1:0] pick(input logic [NUM_PORTS-1:0] request,
                                                  input logic [NUM_PORTS-1:0] after_last);
-    logic [NUM_PORTS-1:0] masked;
-    logic [NUM_PORTS-1:0] candidates;
-    masked = request & after_last;
-    candidates = (masked != '0) ? masked : request;
-    return candidates & (~candidates + 1'b1);
+    logic [NUM_PORTS-1:0] grant;
+    logic [NUM_PORTS-1:0] ahead;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int j = 0; j < NUM_PORTS; j++) begin
+        if (j < i) begin
+          ahead[j] = after_last[j] | !after_last[i];
+        end else begin
+          ahead[j] = after_last[j] & !after_last[i];
+        end
+      end
+      grant[i] = request[i] && (request & ahead) == '0;
+    end
+    return grant;
   endfunction
 
   logic [NUM_PORTS-1:0] write_excluded;
@@ -62,6 +81,7 @@ module sms_slot_arbiter
   logic [PORT_BITS-1:0] grant_queue_index;
   logic [PORT_BITS-1:0] read_grant_index;
   logic [NUM_PORTS-1:0] credit_available;
+  logic [NUM_PORTS-1:0] read_queue_onehot;
 
   // Slot phase
   always_ff @(posedge clk) begin
@@ -96,19 +116,18 @@ module sms_slot_arbiter
     end
   end
 
-  assign allocate_queue = write_allocate ? grant_queue : '0;
   assign drop_queue = write_drop ? grant_queue : '0;
 
-  // Write round-robin state
+  // Write round-robin state. The position is derived in the read cycle after a grant, which keeps
+  // it out of the grant cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_excluded <= '0;
       write_after_last <= '0;
     end else if (write_phase) begin
       write_excluded <= write_grant;
-      if (write_grant != '0) begin
-        write_after_last <= ~({write_grant[NUM_PORTS-2:0], 1'b0} - 1'b1);
-      end
+    end else if (write_excluded != '0) begin
+      write_after_last <= above(write_excluded);
     end
   end
 
@@ -140,11 +159,18 @@ module sms_slot_arbiter
     end
   end
 
+  // Read round-robin position, from the grant registered at e0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_after_last <= '0;
-    end else if (read_grant != '0) begin
-      read_after_last <= ~({read_grant[NUM_PORTS-2:0], 1'b0} - 1'b1);
+    end else if (read_load) begin
+      read_after_last <= above(read_queue_onehot);
+    end
+  end
+
+  always_comb begin
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      read_queue_onehot[o] = read_queue == o[PORT_BITS-1:0];
     end
   end
 
@@ -173,7 +199,7 @@ module sms_slot_arbiter
     end else begin
       write_load <= write_allocate;
       write_commit <= write_load;
-      if (write_allocate) begin
+      if (write_phase) begin
         write_cell <= free_cell;
         write_queue <= grant_queue_index;
       end

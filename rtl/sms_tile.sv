@@ -125,7 +125,6 @@ module sms_tile
   logic write_phase;
   logic [NUM_PORTS-1:0] write_grant;
   logic write_allocate;
-  logic [NUM_PORTS-1:0] allocate_queue;
   logic [NUM_PORTS-1:0] drop_queue;
   logic [NUM_PORTS-1:0] read_grant;
   logic write_load;
@@ -520,7 +519,6 @@ module sms_tile
     .write_phase(write_phase),
     .write_grant(write_grant),
     .write_allocate(write_allocate),
-    .allocate_queue(allocate_queue),
     .drop_queue(drop_queue),
     .read_grant(read_grant),
     .write_load(write_load),
@@ -539,7 +537,8 @@ module sms_tile
   sms_free_map u_free_map (
     .clk(core_clock),
     .rst_n(core_reset_n),
-    .allocate(write_allocate),
+    .allocate(write_load),
+    .allocate_cell(write_cell),
     .release_valid(read_capture),
     .release_cell(release_cell),
     .free_cell(free_cell),
@@ -551,10 +550,10 @@ module sms_tile
     .clk(core_clock),
     .rst_n(core_reset_n),
     .write_phase(write_phase),
-    .allocate_queue(allocate_queue),
-    .read_grant(read_grant),
+    .write_load(write_load),
     .write_commit(write_commit),
     .write_queue(write_queue),
+    .read_grant(read_grant),
     .queue_full(queue_full),
     .readable_available(readable_available),
     .read_row(read_row),
