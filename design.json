@@ -147,7 +147,17 @@
     "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=oversubscribe",
+      "+test=errors",
+      "+test=route_update",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/interface.rst",

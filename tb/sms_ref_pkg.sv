@@ -27,8 +27,9 @@ package sms_ref_pkg;
   // is taken as still acting for RESET_TAIL_NS after its release, which covers the synchronizers
   // and the pipeline that follows them.
   localparam real ROUTE_EARLY_NS = 25.0;
-  localparam real RESET_TAIL_NS = 12.0;
-  localparam real INGRESS_DEPTH_NS = 25.0;
+  localparam real RESET_TAIL_NS = 3.7;
+  localparam real INGRESS_DEPTH_NS = 12.0;
+  localparam real PENDING = 1.0e12;
 
   function automatic logic [15:0] port_address(int port, int register);
     return 16'((port << PORT_CFG_ADDR_BITS) | register);
@@ -110,6 +111,7 @@ package sms_ref_pkg;
     int fates;
     int route_options;
     bit framing_dropped;
+    bit complete;
     bit delivered;
     int delivered_output;
     realtime delivered_time;
@@ -138,6 +140,7 @@ package sms_ref_pkg;
       fates = 0;
       route_options = 0;
       framing_dropped = 0;
+      complete = 0;
       delivered = 0;
       delivered_output = -1;
       delivered_time = 0;
@@ -216,6 +219,7 @@ package sms_ref_pkg;
     // Assembler state per input port, as the model expects it
     int assembler_count[NUM_PORTS];
     bit assembler_error[NUM_PORTS];
+    bit assembler_synced[NUM_PORTS];
     sms_cell assembler_cells[NUM_PORTS][$];
     int framing_events[NUM_PORTS];
     int framing_slack[NUM_PORTS];
@@ -237,6 +241,7 @@ package sms_ref_pkg;
       for (int p = 0; p < NUM_PORTS; p++) begin
         assembler_count[p] = 0;
         assembler_error[p] = 0;
+        assembler_synced[p] = 1;
         framing_events[p] = 0;
         framing_slack[p] = 0;
         for (int o = 0; o < NUM_PORTS; o++) last_sequence[p][o] = -1;
@@ -262,37 +267,57 @@ package sms_ref_pkg;
       return null;
     endfunction
 
-    // Route table
-    function logic [3:0] route_value(int port, int index, realtime at_time);
+    // Route table. A write is recorded when its request is raised, with its acknowledge time
+    // PENDING until the acknowledge is seen.
+    function logic [3:0] route_now(int port, int index);
       logic [3:0] value;
+      realtime latest;
       value = 4'h0;
+      latest = -1.0;
       foreach (route_history[port][index][k]) begin
-        if (route_history[port][index][k].ack_time <= at_time) value = route_history[port][index][k].value;
+        if (route_history[port][index][k].ack_time >= latest) begin
+          latest = route_history[port][index][k].ack_time;
+          value = route_history[port][index][k].value;
+        end
       end
       return value;
     endfunction
 
-    function logic [3:0] route_now(int port, int index);
-      if (route_history[port][index].size() == 0) return 4'h0;
-      return route_history[port][index][$].value;
-    endfunction
-
-    function void route_written(int port, int index, logic [3:0] value, realtime request_time, realtime ack_time);
+    function int route_request(int port, int index, logic [3:0] value, realtime request_time);
       route_change_t change;
       change.value = value;
       change.request_time = request_time;
-      change.ack_time = ack_time;
+      change.ack_time = PENDING;
       route_history[port][index].push_back(change);
+      return route_history[port][index].size() - 1;
+    endfunction
+
+    function void route_ack(int port, int index, int change, realtime ack_time);
+      route_history[port][index][change].ack_time = ack_time;
+    endfunction
+
+    // A write whose outcome was only learned by reading the entry back
+    function void route_resolve(int port, int index, int change, logic [3:0] value, realtime read_time);
+      route_history[port][index][change].ack_time = read_time;
+      route_written(port, index, value, route_history[port][index][change].request_time, read_time + 0.001);
+    endfunction
+
+    function void route_written(int port, int index, logic [3:0] value, realtime request_time, realtime ack_time);
+      int change;
+      change = route_request(port, index, value, request_time);
+      route_ack(port, index, change, ack_time);
     endfunction
 
     // Set of route values (bit v of the result for value v) that a cell may see
     function int route_options(int port, int index, realtime enter_time);
       int options;
       logic [3:0] settled;
+      realtime latest;
       settled = 4'h0;
-      options = 0;
+      latest = -1.0;
       foreach (route_history[port][index][k]) begin
-        if (route_history[port][index][k].ack_time < enter_time) begin
+        if (route_history[port][index][k].ack_time < enter_time && route_history[port][index][k].ack_time >= latest) begin
+          latest = route_history[port][index][k].ack_time;
           settled = route_history[port][index][k].value;
         end
       end
@@ -325,6 +350,7 @@ package sms_ref_pkg;
         framing_slack[p] = 0;
         assembler_count[p] = 0;
         assembler_error[p] = 0;
+        assembler_synced[p] = 0;
         assembler_cells[p].delete();
       end
     endfunction
@@ -337,6 +363,15 @@ package sms_ref_pkg;
       port_resets[port].push_back(window);
       assembler_count[port] = 0;
       assembler_error[port] = 0;
+      assembler_synced[port] = 0;
+      assembler_cells[port].delete();
+    endfunction
+
+    // The link partner abandoned the cell it was sending when port_rst_n was asserted
+    function void link_reset(int port);
+      assembler_count[port] = 0;
+      assembler_error[port] = 0;
+      assembler_synced[port] = 0;
       assembler_cells[port].delete();
     endfunction
 
@@ -355,6 +390,12 @@ package sms_ref_pkg;
       packet.last_time = at_time;
       if (index == packet.length - 1) packet.driven = 1;
 
+      // After a reset the partition starts at the next whole cell
+      if (!assembler_synced[port]) begin
+        if (index != 0) return;
+        assembler_synced[port] = 1;
+      end
+
       // Assembler rules: exactly 16 flits with last on the 16th
       if (assembler_count[port] == 0 && !assembler_error[port]) assembler_cells[port].delete();
       if (assembler_cells[port].size() == 0 || assembler_cells[port][$] != packet) begin
@@ -366,7 +407,7 @@ package sms_ref_pkg;
           if (!assembler_error[port]) framing_events[port]++;
           foreach (assembler_cells[port][k]) assembler_cells[port][k].framing_dropped = 1;
         end else begin
-          classify(packet, port);
+          packet.complete = 1;
         end
         assembler_count[port] = 0;
         assembler_error[port] = 0;
@@ -379,9 +420,10 @@ package sms_ref_pkg;
     endfunction
 
     // Outcomes a complete, well-framed cell may have
-    function void classify(sms_cell packet, int port);
+    function void classify(sms_cell packet);
       int options;
-      options = route_options(port, packet.route_index, packet.first_time);
+      if (!packet.complete) return;
+      options = route_options(packet.source, packet.route_index, packet.first_time);
       packet.route_options = options;
       packet.outputs = 0;
       packet.fates = 0;
@@ -403,6 +445,7 @@ package sms_ref_pkg;
           sms_cell packet;
           packet = cells[p][s];
           if (!packet.started) continue;
+          classify(packet);
 
           // Core reset: anything not delivered before it may be gone
           foreach (core_resets[k]) begin
@@ -505,6 +548,7 @@ package sms_ref_pkg;
       if (!packet.driven) begin
         fail($sformatf("output %0d: %s left before it was sent", output_port, packet.name()));
       end
+      classify(packet);
       if (packet.delivered) begin
         fail($sformatf("output %0d: %s duplicated (first at output %0d at %0t)", output_port, packet.name(),
                        packet.delivered_output, packet.delivered_time));

@@ -225,11 +225,55 @@ module sms_tile_tb;
   sms_flit rx_queue [NUM_PORTS][$];
   bit idle_noise [NUM_PORTS];
 
+  // The link partner resets with port_rst_n. It abandons the cell it was sending, sends only
+  // whole cells that end before the release (the tile must ignore them), and starts again with
+  // flit 1 of a cell at the RESET_EDGES-th edge after the release.
+  realtime link_release_time [NUM_PORTS];
+  int port_release_edges [NUM_PORTS];
+  bit link_in_reset [NUM_PORTS];
+  sms_cell link_packet [NUM_PORTS];
+
+  function automatic bit front_cell_fits(int port);
+    sms_flit first;
+    first = rx_queue[port][0];
+    if (first.packet == null || first.index != 0) return 0;
+    foreach (rx_queue[port][k]) begin
+      if (rx_queue[port][k].packet == first.packet && rx_queue[port][k].index == first.packet.length - 1) begin
+        return $realtime + (k + 2) * port_period_ns[port] < link_release_time[port];
+      end
+    end
+    return 0;
+  endfunction
+
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_rx_driver
+    always @(posedge port_clk[p]) begin
+      if (port_rst_n[p] !== 1'b1) port_release_edges[p] <= 0;
+      else port_release_edges[p] <= port_release_edges[p] + 1;
+    end
+
     always @(negedge port_clk[p]) begin
       sms_flit item;
-      if (rx_queue[p].size() > 0) begin
+      bit send;
+      send = rx_queue[p].size() > 0;
+      if (port_rst_n[p] !== 1'b1) begin
+        if (!link_in_reset[p]) begin
+          link_in_reset[p] = 1'b1;
+          model.link_reset(p);
+          while (rx_queue[p].size() > 0 && link_packet[p] != null &&
+                 (rx_queue[p][0].packet == link_packet[p] || rx_queue[p][0].packet == null)) begin
+            void'(rx_queue[p].pop_front());
+          end
+        end
+        send = rx_queue[p].size() > 0 && (front_cell_fits(p) || rx_queue[p][0].index != 0);
+      end else begin
+        link_in_reset[p] = 1'b0;
+        if (port_release_edges[p] + 1 < RESET_EDGES && (rx_queue[p].size() == 0 || rx_queue[p][0].index <= 0)) begin
+          send = 1'b0;
+        end
+      end
+      if (send) begin
         item = rx_queue[p].pop_front();
+        if (item.packet != null) link_packet[p] = item.packet;
         rx_valid[p] <= item.valid;
         rx_last[p] <= item.last;
         rx_data[p] <= item.data;
@@ -286,7 +330,8 @@ module sms_tile_tb;
   // Reset state seen at each port clock edge
   int reset_edges [NUM_PORTS];
   int release_edges [NUM_PORTS];
-  bit port_reset_pulse [NUM_PORTS];
+  realtime port_reset_time [NUM_PORTS];
+  realtime cut_time [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_reset_view
     always @(posedge port_clk[p]) begin
@@ -299,7 +344,7 @@ module sms_tile_tb;
       end
     end
 
-    always @(negedge port_rst_n[p]) port_reset_pulse[p] = 1'b1;
+    always @(negedge port_rst_n[p]) port_reset_time[p] = $realtime;
   end
 
   // Transmit links
@@ -340,7 +385,10 @@ module sms_tile_tb;
         if (reset_edges[p] > 0) begin
           model.tx_fragment(p, tx_flits[p][0], tx_count[p], edge_time);
           closing_expected[p] = (tx_count[p] == FLITS_PER_CELL - 1) ? 2 : 1;
-          port_reset_pulse[p] = 1'b0;
+          cut_time[p] = $realtime;
+          if (port_rst_n[p] !== 1'b1 || $realtime - port_reset_time[p] < 2 * RESET_EDGES * port_period_ns[p]) begin
+            closing_expected[p] = 0;
+          end
           tx_count[p] = 0;
         end else begin
           fail($sformatf("port %0d: tx_valid fell after flit %0d of a cell", p, tx_count[p]));
@@ -349,7 +397,7 @@ module sms_tile_tb;
       end
 
       // A port reset clears tx_cell_open, so no closing flit follows it
-      if (port_reset_pulse[p]) closing_expected[p] = 0;
+      if (port_reset_time[p] > cut_time[p]) closing_expected[p] = 0;
       if (closing_expected[p] > 0 && reset_edges[p] == 0 && release_edges[p] > RESET_EDGES + 2 &&
           tx_valid[p] !== 1'b1) begin
         fail($sformatf("port %0d: no closing flit after the core reset", p));
@@ -406,6 +454,16 @@ module sms_tile_tb;
   // request at the next rising edge and its acknowledge is seen four samples later.
   bit cfg_timing_exempt;
   int cfg_accesses;
+  realtime core_reset_time;
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
+
+  // A route write that a cfg reset cut leaves its model entry open until it is read back
+  int route_change;
+
+  function automatic bit route_address(logic [15:0] address);
+    return address[15:13] == 3'd0 && address[9:0] < 10'(ROUTE_ENTRIES);
+  endfunction
 
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output realtime request_time,
@@ -418,7 +476,10 @@ module sms_tile_tb;
     cfg_addr = address;
     cfg_wdata = data;
     request_time = $realtime;
-    exempt = cfg_timing_exempt || core_rst_n !== 1'b1;
+    if (write && route_address(address)) begin
+      route_change = model.route_request(int'(address[12:10]), int'(address[5:0]), data[3:0], request_time);
+    end
+    exempt = cfg_timing_exempt || core_rst_n !== 1'b1 || $realtime - cfg_release_time < 6 * CFG_PERIOD_NS;
     done = 1'b0;
     read_data = 32'h0;
     ack_time = 0;
@@ -437,10 +498,12 @@ module sms_tile_tb;
         return;
       end
     end while (cfg_ack !== 1'b1);
+    if (core_reset_time > request_time - CFG_PERIOD_NS) exempt = 1'b1;
     if (!exempt && edges != CFG_ACK_EDGES) begin
       fail($sformatf("register port: cfg_ack rose %0d cycles after the request (address %h)", edges, address));
     end
     ack_time = $realtime - CFG_PERIOD_NS / 2.0;
+    if (write && route_address(address)) model.route_ack(int'(address[12:10]), int'(address[5:0]), route_change, ack_time);
     read_data = cfg_rdata;
     if (write && cfg_rdata !== 32'h0) begin
       fail($sformatf("register port: cfg_rdata %h after a write to %h", cfg_rdata, address));
@@ -462,6 +525,9 @@ module sms_tile_tb;
     if (!exempt && cfg_rst_n === 1'b1 && edges != CFG_ACK_EDGES) begin
       fail($sformatf("register port: cfg_ack fell %0d cycles after the request fell", edges));
     end
+    if (cfg_rst_n === 1'b1 && cfg_rdata !== read_data) begin
+      fail($sformatf("register port: cfg_rdata changed from %h to %h before the next access", read_data, cfg_rdata));
+    end
     done = 1'b1;
     cfg_accesses++;
   endtask
@@ -472,9 +538,6 @@ module sms_tile_tb;
     realtime ack_time;
     bit done;
     cfg_access(1'b1, address, data, read_data, request_time, ack_time, done);
-    if (done && address[15:13] == 3'd0 && address[9:0] < 10'(ROUTE_ENTRIES)) begin
-      model.route_written(int'(address[12:10]), int'(address[5:0]), data[3:0], request_time, ack_time);
-    end
   endtask
 
   task automatic reg_read(logic [15:0] address, output logic [31:0] data);
@@ -508,6 +571,7 @@ module sms_tile_tb;
   task automatic pulse_port_reset(int port, real length_ns);
     realtime assert_time;
     assert_time = $realtime;
+    link_release_time[port] = $realtime + length_ns;
     port_rst_n[port] = 1'b0;
     #(length_ns);
     port_rst_n[port] = 1'b1;
@@ -611,18 +675,76 @@ module sms_tile_tb;
     take_model_errors();
   endtask
 
-  // Routes used by a test: entry o of every port selects output o
-  task automatic set_direct_routes(int ports_mask = 8'hFF, int outputs_mask = 8'hFF);
+  // Link clocks can be parked low while the links are idle, which keeps long register sequences
+  // short in simulation. The tile sees a stopped link clock as a link with no traffic.
+  task automatic park_links(int mask = 8'hFF);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (!ports_mask[p]) continue;
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        if (outputs_mask[o]) set_route(p, o, o);
-      end
+      if (mask[p]) port_clock_stopped[p] = 1'b1;
+    end
+    #(2.0 * PORT_SLOW_NS);
+  endtask
+
+  task automatic run_links(int mask = 8'hFF);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (mask[p]) port_clock_stopped[p] = 1'b0;
+    end
+    #(2.0 * PORT_SLOW_NS);
+  endtask
+
+  task automatic send_cells(int port, int index, int count, int gap_percent = 0);
+    for (int k = 0; k < count; k++) send_cell(port, index, gap_percent);
+  endtask
+
+  // Expect output to send count more cells without an idle cycle once it starts
+  function automatic void expect_stream(int output_port, int count);
+    stream_check[output_port] = 1'b1;
+    streaming[output_port] = 1'b0;
+    stream_cells[output_port] = delivered_count[output_port] + count;
+  endfunction
+
+  // Malformed cells
+  task automatic send_early_last(int port, int index, int length);
+    sms_cell packet;
+    packet = model.new_cell(port, index);
+    packet.length = length;
+    packet.last_position = length;
+    queue_cell(port, packet);
+  endtask
+
+  task automatic send_missing_last(int port, int index, int length);
+    sms_cell packet;
+    packet = model.new_cell(port, index);
+    packet.length = length;
+    packet.last_position = 0;
+    queue_cell(port, packet);
+  endtask
+
+  task automatic send_late_last(int port, int index, int length);
+    sms_cell packet;
+    packet = model.new_cell(port, index);
+    packet.length = length;
+    packet.last_position = length;
+    queue_cell(port, packet);
+  endtask
+
+  // Backlog phase of the workload: outputs 0 to 3 take two inputs each, then outputs 4 to 7 do
+  // for half as long, which leaves about backlog cells queued for every output
+  task automatic send_backlog(int backlog);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      send_cells(p, p % 4, 2 * backlog);
+      send_cells(p, 4 + p % 4, backlog);
     end
   endtask
 
-  // Throughput of one output over whole cells from one source with sequence numbers in a range
-  function automatic real output_rate_gbps(int port, int source, int first_sequence, int last_sequence);
+  task automatic set_backlog_routes();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_route(p, p % 4, p % 4);
+      set_route(p, 4 + p % 4, 4 + p % 4);
+    end
+  endtask
+
+  // Throughput of one output over whole cells from one source with serial numbers in a range
+  function automatic real output_rate_gbps(int port, int source, int first_serial, int last_serial);
     realtime start;
     realtime stop;
     int cells;
@@ -631,19 +753,18 @@ module sms_tile_tb;
     cells = 0;
     foreach (tx_log[port][k]) begin
       if (tx_log[port][k].source != source) continue;
-      if (tx_log[port][k].serial == first_sequence) start = tx_log[port][k].first_time;
-      if (tx_log[port][k].serial >= first_sequence && tx_log[port][k].serial < last_sequence) cells++;
-      if (tx_log[port][k].serial == last_sequence) stop = tx_log[port][k].first_time;
+      if (tx_log[port][k].serial == first_serial) start = tx_log[port][k].first_time;
+      if (tx_log[port][k].serial >= first_serial && tx_log[port][k].serial < last_serial) cells++;
+      if (tx_log[port][k].serial == last_serial) stop = tx_log[port][k].first_time;
     end
-    if (start < 0 || stop <= start || cells != last_sequence - first_sequence) return 0.0;
+    if (start < 0 || stop <= start || cells != last_serial - first_serial) return 0.0;
     return cells * real'(CELL_BITS) / (stop - start);
   endfunction
 
-  // Full load. Outputs 0 to 3 first take two inputs each, then outputs 4 to 7 do for half as
-  // long, which leaves about BACKLOG cells queued for every output. Then every input sends to the
-  // output p ^ 4, which loads each output at exactly its line rate. The queues stay non-empty
-  // from the first cell to the last, so an idle cycle on any tx link is a fault, and the
-  // throughput is measured over the steady part of the permutation phase.
+  // Full load. After the backlog phase every input sends to output p ^ 4, which loads each
+  // output at exactly its line rate. The queues stay non-empty from the first cell to the last,
+  // so an idle cycle on any tx link is a fault, and the throughput is measured over the steady
+  // part of the permutation phase.
   task automatic test_workload();
     localparam int BACKLOG = 5;
     localparam int STEADY = 24;
@@ -651,21 +772,14 @@ module sms_tile_tb;
     real total;
     real rate;
 
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      set_route(p, p % 4, p % 4);
-      set_route(p, 4 + p % 4, 4 + p % 4);
-    end
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      stream_check[o] = 1'b1;
-      stream_cells[o] = 2 * BACKLOG * ((o < 4) ? 2 : 1) + STEADY;
-    end
-
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int k = 0; k < 2 * BACKLOG; k++) send_cell(p, p % 4);
-      for (int k = 0; k < BACKLOG; k++) send_cell(p, 4 + p % 4);
-      for (int k = 0; k < STEADY; k++) send_cell(p, p ^ 4);
-    end
-    wait_quiet();
+    set_backlog_routes();
+    run_links();
+    for (int o = 0; o < NUM_PORTS; o++) expect_stream(o, 2 * BACKLOG * ((o < 4) ? 2 : 1) + STEADY);
+    $display("FIGURE workload_start_ns %.1f", $realtime);
+    send_backlog(BACKLOG);
+    for (int p = 0; p < NUM_PORTS; p++) send_cells(p, p ^ 4, STEADY);
+    wait_quiet(100.0);
+    $display("FIGURE workload_end_ns %.1f", $realtime);
 
     total = 0.0;
     for (int o = 0; o < NUM_PORTS; o++) begin
@@ -675,6 +789,671 @@ module sms_tile_tb;
       $display("output %0d: %0d cells, %.3f Gb/s", o, delivered_count[o], rate);
     end
     $display("FIGURE throughput_gbps %.2f", total);
+  endtask
+
+  // Random traffic: random routes and loads, gaps between and inside cells, noise on idle
+  // cycles, and a few malformed cells and cells with an invalid route
+  task automatic test_random();
+    localparam int CELLS = 24;
+    int load [NUM_PORTS];
+    int gaps [NUM_PORTS];
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int i = 0; i < 3; i++) set_route(p, i, random.below(NUM_PORTS));
+    end
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      idle_noise[p] = 1'b1;
+      load[p] = random.range(40, 100);
+      gaps[p] = random.range(0, 15);
+    end
+    for (int k = 0; k < CELLS; k++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        int choice;
+        choice = random.below(100);
+        if (choice < 4) send_early_last(p, random.below(3), random.range(1, 15));
+        else if (choice < 6) send_missing_last(p, random.below(3), random.range(16, 20));
+        else if (choice < 8) send_late_last(p, random.below(3), random.range(17, 20));
+        else if (choice < 12) send_cell(p, 3 + random.below(61), gaps[p]);
+        else send_cell(p, random.below(3), gaps[p]);
+        if (!random.chance(load[p])) queue_idle(p, random.range(1, 24));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Outputs 0 to 3 at 200% until their queues and the free cells run out, then cells for the
+  // other outputs wait or are dropped for no buffer. Afterwards output 5's clock is stopped while
+  // two inputs send to it, which fills its egress and its queue and discards the rest exactly, and
+  // its reset then drains it without a clock.
+  task automatic test_oversubscribe();
+    localparam int CELLS = 84;
+    localparam int STOPPED = 5;
+    localparam int STOPPED_CELLS = 72;
+    logic [31:0] value;
+    logic [31:0] queue_full_before;
+    logic [31:0] discarded_before;
+    logic [31:0] sent_before;
+    int held;
+
+    for (int p = 0; p < NUM_PORTS; p++) set_route(p, p % 4, p % 4);
+    for (int p = 4; p < NUM_PORTS; p++) set_route(p, 4 + (p + 1) % 4, 4 + (p + 1) % 4);
+    set_route(0, STOPPED, STOPPED);
+    set_route(1, STOPPED, STOPPED);
+    model.allow_no_buffer = 1'b1;
+    model.allow_queue_full = 1'b1;
+    run_links();
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p < 4) begin
+        send_cells(p, p % 4, CELLS);
+      end else begin
+        send_cells(p, p % 4, CELLS - 14);
+        send_cells(p, 4 + (p + 1) % 4, 4);
+        send_cells(p, p % 4, 10);
+      end
+    end
+
+    // The store fills after about 67 cell times
+    #(1350.0);
+    reg_read(tile_address(int'(REG_FREE_CELLS)), value);
+    $display("FREE_CELLS %0d at saturation", value);
+    if (value > 12) fail($sformatf("FREE_CELLS is %0d with every queue of outputs 0 to 3 full", value));
+    for (int o = 0; o < 2; o++) begin
+      reg_read(tile_address(int'(REG_QUEUE_LENGTH_BASE) + o), value);
+      $display("QUEUE_LENGTH[%0d] %0d at saturation", o, value);
+      if (value < 52 || value > QUEUE_DEPTH) fail($sformatf("QUEUE_LENGTH[%0d] is %0d at saturation", o, value));
+    end
+    wait_quiet(100.0);
+
+    // Stopped output clock
+    reg_read(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + STOPPED), queue_full_before);
+    reg_read(port_address(STOPPED, int'(REG_TX_DISCARDED)), discarded_before);
+    reg_read(port_address(STOPPED, int'(REG_TX_CELLS)), sent_before);
+    port_clock_stopped[STOPPED] = 1'b1;
+    #(5.0);
+    send_cells(0, STOPPED, STOPPED_CELLS / 2);
+    send_cells(1, STOPPED, STOPPED_CELLS / 2);
+    wait_rx_drained();
+    #(200.0);
+    held = CELL_BUFFERS + EGRESS_FIFO_DEPTH / FLITS_PER_CELL;
+    reg_check(tile_address(int'(REG_QUEUE_LENGTH_BASE) + STOPPED), QUEUE_DEPTH, "QUEUE_LENGTH of the stopped output");
+    reg_check(tile_address(int'(REG_CREDITS_BASE) + STOPPED), 32'h0, "CREDITS of the stopped output");
+    reg_check(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + STOPPED),
+              queue_full_before + STOPPED_CELLS - QUEUE_DEPTH - held, "DROP_QUEUE_FULL of the stopped output");
+    reg_check(tile_address(int'(REG_FREE_CELLS)), NUM_CELLS - QUEUE_DEPTH, "FREE_CELLS with the stopped output full");
+    reg_check(port_address(STOPPED, int'(REG_TX_CELLS)), sent_before + EGRESS_FIFO_DEPTH / FLITS_PER_CELL,
+              "TX_CELLS of the stopped output");
+
+    // Its reset drains it without a clock, and the clock then runs for the minimum length
+    pulse_stopped_port_reset(STOPPED);
+    reg_check(port_address(STOPPED, int'(REG_TX_DISCARDED)), discarded_before + QUEUE_DEPTH + CELL_BUFFERS,
+              "TX_DISCARDED of the stopped output after its reset");
+  endtask
+
+  task automatic pulse_stopped_port_reset(int port);
+    realtime assert_time;
+    assert_time = $realtime;
+    port_rst_n[port] = 1'b0;
+    #(600.0);
+    port_clock_stopped[port] = 1'b0;
+    #(PORT_RESET_NS + 2.0 * PORT_SLOW_NS);
+    port_rst_n[port] = 1'b1;
+    model.port_reset(port, assert_time, $realtime);
+    #(20.0);
+  endtask
+
+  // Framing errors and invalid routes, each counted once by the first reason that applies
+  task automatic test_errors();
+    int order [12];
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_route(p, 1, (p + 1) % NUM_PORTS);
+      set_route(p, 2, (p + 2) % NUM_PORTS);
+    end
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) idle_noise[p] = 1'b1;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 12; k++) order[k] = k;
+      for (int k = 11; k > 0; k--) begin
+        int j;
+        int t;
+        j = random.below(k + 1);
+        t = order[k];
+        order[k] = order[j];
+        order[j] = t;
+      end
+      send_cell(p, 1);
+      for (int k = 0; k < 12; k++) begin
+        case (order[k])
+          0: send_early_last(p, 1, 1);
+          1: send_early_last(p, 2, 15);
+          2: send_early_last(p, 1, random.range(2, 14));
+          3: begin
+            // A missing last takes the next cell with it, counted once
+            send_missing_last(p, 2, 16);
+            send_cell(p, 1);
+          end
+          4: send_late_last(p, 1, random.range(17, 24));
+          5: send_cell(p, 0);
+          6: send_cell(p, 63);
+          7: send_early_last(p, 0, 7);
+          8: send_cell(p, 2, 40);
+          9: begin
+            send_missing_last(p, 1, 16);
+            send_early_last(p, 2, 3);
+          end
+          10: send_cell(p, 32 + p);
+          default: send_missing_last(p, 0, 20);
+        endcase
+        send_cell(p, 1 + random.below(2));
+        queue_idle(p, random.below(6));
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Route-table writes during traffic
+  task automatic test_route_update();
+    localparam int CELLS = 40;
+    localparam int WRITES = 12;
+    logic [31:0] first_count;
+    logic [31:0] second_count;
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_route(p, 0, (p + 1) % NUM_PORTS);
+      set_route(p, 1, (p + 5) % NUM_PORTS);
+    end
+    model.allow_queue_full = 1'b1;
+    model.allow_no_buffer = 1'b1;
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < CELLS; k++) begin
+        send_cell(p, random.below(2));
+        if (random.chance(30)) queue_idle(p, random.range(1, 8));
+      end
+    end
+
+    for (int w = 0; w < WRITES; w++) begin
+      int port;
+      port = random.below(NUM_PORTS);
+      if (random.chance(25)) set_route(port, random.below(2), 0, 1'b0);
+      else set_route(port, random.below(2), random.below(NUM_PORTS));
+      if (w % 4 == 3) begin
+        reg_read(port_address(port, int'(REG_RX_CELLS)), first_count);
+        reg_read(port_address(port, int'(REG_RX_CELLS)), second_count);
+        if (second_count < first_count) begin
+          fail($sformatf("port %0d RX_CELLS fell from %0d to %0d during traffic", port, first_count, second_count));
+        end
+      end
+    end
+    wait_quiet();
+  endtask
+
+  // Register map: reset values, read-only and unmapped addresses, address and data decode
+  task automatic test_registers();
+    int walk [8];
+    logic [31:0] value;
+    logic [15:0] unmapped [$];
+
+    walk = '{0, 1, 2, 4, 8, 16, 32, 63};
+
+    // Route reset values across the address bits
+    foreach (walk[k]) begin
+      reg_check(port_address(0, walk[k]), 32'h0, "ROUTE reset value");
+      reg_check(port_address(7, walk[k]), 32'h0, "ROUTE reset value");
+    end
+    for (int p = 1; p < NUM_PORTS - 1; p++) reg_check(port_address(p, 63), 32'h0, "ROUTE reset value");
+
+    // Data bits, then one entry per port to check the port decode
+    reg_write(port_address(3, 21), 32'hFFFF_FFFF);
+    reg_check(port_address(3, 21), 32'h0000_000F, "ROUTE with every bit written");
+    reg_write(port_address(3, 21), 32'hFFFF_FFF5);
+    reg_check(port_address(3, 21), 32'h0000_0005, "ROUTE");
+    reg_write(port_address(3, 21), 32'h0000_000A);
+    reg_check(port_address(3, 21), 32'h0000_000A, "ROUTE");
+    for (int p = 0; p < NUM_PORTS; p++) reg_write(port_address(p, walk[p]), {28'h0, 4'(p + 8)});
+    for (int p = 0; p < NUM_PORTS; p++) reg_check(port_address(p, walk[p]), {28'h0, 4'(p + 8)}, "ROUTE");
+    reg_check(port_address(2, 63), 32'h0, "ROUTE of another entry");
+    reg_check(port_address(4, 2), 32'h0, "ROUTE of another port");
+    reg_write(port_address(3, 21), 32'h0);
+
+    // Unmapped partition offsets read 0 and ignore writes, also where they alias a route entry
+    unmapped = '{16'h0040, 16'h00FF, 16'h0107, 16'h01FF, 16'h0200, 16'h0300, 16'h03FF};
+    foreach (unmapped[k]) begin
+      reg_write(16'h1400 | unmapped[k], 32'hFFFF_FFFF);
+      reg_check(16'h1400 | unmapped[k], 32'h0, "unmapped partition register");
+    end
+    reg_check(port_address(5, 0), 32'h0, "ROUTE[0] after writes to unmapped offsets");
+    reg_check(port_address(5, 63), 32'h0, "ROUTE[63] after writes to unmapped offsets");
+
+    // Tile registers: read-only ones ignore writes, unmapped ones read 0
+    reg_write(tile_address(int'(REG_ID)), 32'h0);
+    reg_check(tile_address(int'(REG_ID)), TILE_ID, "ID after a write");
+    reg_write(tile_address(int'(REG_FREE_CELLS)), 32'h0);
+    reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after a write");
+    reg_write(tile_address(int'(REG_QUEUE_LENGTH_BASE) + 3), 32'hFFFF_FFFF);
+    reg_check(tile_address(int'(REG_QUEUE_LENGTH_BASE) + 3), 32'h0, "QUEUE_LENGTH after a write");
+    reg_write(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + 6), 32'hFFFF_FFFF);
+    reg_check(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + 6), 32'h0, "DROP_QUEUE_FULL after a write");
+    reg_write(tile_address(int'(REG_CREDITS_BASE) + 1), 32'h0);
+    reg_check(tile_address(int'(REG_CREDITS_BASE) + 1), 32'(CELL_BUFFERS), "CREDITS after a write");
+    unmapped = '{16'h2002, 16'h2007, 16'h2020, 16'h2040, 16'h2100, 16'h3FFF, 16'h4000, 16'h6001, 16'h8000,
+                 16'hE018, 16'hFFFF};
+    foreach (unmapped[k]) begin
+      reg_write(unmapped[k], 32'hFFFF_FFFF);
+      reg_check(unmapped[k], 32'h0, "unmapped tile register");
+    end
+
+    // Counters ignore writes
+    set_route(0, 9, 6);
+    run_links(8'h41);
+    send_cells(0, 9, 3);
+    wait_quiet(60.0);
+    park_links(8'h41);
+    reg_write(port_address(0, int'(REG_RX_CELLS)), 32'h0);
+    reg_check(port_address(0, int'(REG_RX_CELLS)), 32'd3, "RX_CELLS after a write");
+    reg_write(port_address(6, int'(REG_TX_CELLS)), 32'hFFFF_FFFF);
+    reg_check(port_address(6, int'(REG_TX_CELLS)), 32'd3, "TX_CELLS after a write");
+    reg_write(port_address(6, int'(REG_STATUS)), 32'hFFFF_FFFF);
+    reg_check(port_address(6, int'(REG_STATUS)), 32'h0, "STATUS after a write");
+
+    // STATUS[8] follows the port reset
+    run_links(8'h04);
+    port_rst_n[2] = 1'b0;
+    #(PORT_RESET_NS);
+    reg_check(port_address(2, int'(REG_STATUS)), 32'h100, "STATUS in port reset");
+    reg_check(port_address(2, 9), 32'h0, "ROUTE of a port in reset");
+    port_rst_n[2] = 1'b1;
+    model.port_reset(2, $realtime - PORT_RESET_NS - 2 * 80.0, $realtime);
+    #(20.0);
+    reg_check(port_address(2, int'(REG_STATUS)), 32'h0, "STATUS after the port reset");
+    park_links(8'h04);
+  endtask
+
+  // Core reset in mid-traffic, with a route write and a read waiting through it
+  task automatic test_reset_core();
+    localparam int CELLS = 90;
+    logic [31:0] value;
+    bit done;
+
+    for (int p = 0; p < NUM_PORTS; p++) set_route(p, 0, (p + 3) % NUM_PORTS);
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) send_cells(p, 0, CELLS);
+    #(400.0);
+
+    // A write raised just before the reset is performed after it
+    fork
+      write_pending(port_address(0, 0), {28'h0, 4'h8 | 4'(3)});
+      begin
+        @(negedge cfg_clk);
+        #(1.0);
+        pulse_core_reset(CORE_RESET_NS);
+      end
+    join
+    for (int p = 1; p < NUM_PORTS; p++) set_route(p, 0, (p + 3) % NUM_PORTS);
+    #(300.0);
+
+    // A read raised just before the second reset returns the value after it
+    fork
+      begin
+        reg_read(port_address(3, int'(REG_RX_CELLS)), value);
+        if (value !== 32'h0) fail($sformatf("RX_CELLS read across a core reset is %0d, expected 0", value));
+      end
+      begin
+        @(negedge cfg_clk);
+        #(3.3);
+        pulse_core_reset(CORE_RESET_NS + 1.7);
+      end
+    join
+    reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after a core reset");
+    reg_check(port_address(0, 0), 32'h0, "ROUTE after a core reset");
+    for (int p = 0; p < NUM_PORTS; p++) set_route(p, 0, (p + 3) % NUM_PORTS);
+    wait_quiet();
+    $display("closing flits seen: %0d", closing_total());
+  endtask
+
+  function automatic int closing_total();
+    int total;
+    total = 0;
+    for (int p = 0; p < NUM_PORTS; p++) total += closing_flits[p];
+    return total;
+  endfunction
+
+  // A route write whose request may meet a core reset; the write survives the reset
+  task automatic write_pending(logic [15:0] address, logic [31:0] data);
+    reg_write(address, data);
+    reg_check(address, data & 32'hF, "ROUTE written across a core reset");
+  endtask
+
+  // Each port reset alone in mid-traffic, and one output held in reset while an input keeps
+  // sending to it. During the hold every other output whose input is alive must keep streaming.
+  task automatic test_reset_port();
+    localparam int BACKLOG = 4;
+    localparam int STEADY = 36;
+    localparam int HELD = 5;
+
+    set_backlog_routes();
+    run_links();
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (o != HELD && o != (HELD ^ 4)) expect_stream(o, 2 * BACKLOG * ((o < 4) ? 2 : 1) + STEADY);
+    end
+    send_backlog(BACKLOG);
+    for (int p = 0; p < NUM_PORTS; p++) send_cells(p, p ^ 4, STEADY);
+
+    #(3 * BACKLOG * 19.3 + 200.0);
+    pulse_port_reset(HELD, 300.0);
+    wait_quiet(100.0);
+    for (int o = 0; o < NUM_PORTS; o++) stream_check[o] = 1'b0;
+
+    // Each reset alone, at the minimum length, while every link carries traffic
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int k = 0; k < 10; k++) send_cell(p, (k % 2) ? p % 4 : 4 + p % 4);
+    end
+    #(50.0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      #(13.0 + random.below(80) / 10.0);
+      pulse_port_reset(p, PORT_RESET_NS);
+    end
+    wait_quiet();
+  endtask
+
+  // Register port reset in each cycle of the handshake
+  realtime cfg_release_time;
+  int cfg_reset_edges;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n !== 1'b1) cfg_reset_edges <= cfg_reset_edges + 1;
+    else cfg_reset_edges <= 0;
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_reset_edges >= RESET_EDGES && cfg_ack !== 1'b0) fail("cfg_ack high during the register port reset");
+  end
+
+  task automatic pulse_cfg_reset(real length_ns);
+    cfg_rst_n = 1'b0;
+    #(length_ns);
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+  endtask
+
+  // One access cut by a cfg reset offset_ns after the request is driven. A write takes effect
+  // once or not at all, and a read returns nothing. The next access starts at the first cycle
+  // after the reset.
+  task automatic cfg_reset_during_access(int port, int index, bit write, real offset_ns, real length_ns);
+    logic [3:0] old_value;
+    logic [3:0] new_value;
+    logic [31:0] read_data;
+    realtime request_time;
+    realtime ack_time;
+    bit done;
+
+    old_value = model.route_now(port, index);
+    new_value = {1'b1, 3'(random.below(NUM_PORTS))};
+    if (new_value == old_value) new_value ^= 4'h1;
+    fork
+      cfg_access(write, port_address(port, index), {28'h0, new_value}, read_data, request_time, ack_time, done);
+      begin
+        @(negedge cfg_clk);
+        #(offset_ns);
+        pulse_cfg_reset(length_ns);
+      end
+    join
+    if (done && !write && read_data !== {28'h0, old_value}) begin
+      fail($sformatf("register read completed before a cfg reset returned %h, expected %h", read_data, old_value));
+    end
+
+    // First access after the reset
+    reg_read(port_address(port, index), read_data);
+    if (write && !done) begin
+      if (read_data !== {28'h0, old_value} && read_data !== {28'h0, new_value}) begin
+        fail($sformatf("ROUTE written across a cfg reset reads %h, expected %h or %h", read_data, old_value, new_value));
+      end
+      model.route_resolve(port, index, route_change, read_data[3:0], $realtime);
+    end else if (read_data !== {28'h0, model.route_now(port, index)}) begin
+      fail($sformatf("ROUTE after a cfg reset reads %h, expected %h", read_data, model.route_now(port, index)));
+    end
+  endtask
+
+  // A request raised during a cfg reset and held across its release is served once
+  task automatic cfg_request_across_reset(int port, int index, real length_ns);
+    logic [3:0] new_value;
+    int edges;
+    new_value = {1'b1, 3'(random.below(NUM_PORTS))};
+    cfg_rst_n = 1'b0;
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = port_address(port, index);
+    cfg_wdata = {28'h0, new_value};
+    #(length_ns);
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 20);
+    if (cfg_ack !== 1'b1) fail("request held across a cfg reset release was not served");
+    cfg_req = 1'b0;
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b0 && edges < 20);
+    model.route_written(port, index, new_value, cfg_release_time, $realtime);
+    reg_check(port_address(port, index), {28'h0, new_value}, "ROUTE written by a request held across a cfg reset");
+  endtask
+
+  task automatic test_reset_cfg();
+    localparam int STEPS = 10;
+
+    // Traffic between two ports runs through every cfg reset and loses nothing
+    set_route(0, 0, 4);
+    set_route(4, 0, 0);
+    run_links(8'h11);
+    send_cells(0, 0, 60);
+    send_cells(4, 0, 60);
+    for (int k = 0; k < STEPS; k++) begin
+      cfg_reset_during_access(2, 10 + k % 3, k % 3 != 2, k * CFG_PERIOD_NS + (k * 3.7) - 10.0 * $floor(k * 0.37),
+                              CFG_RESET_NS + 20.0 * (k % 2));
+    end
+    cfg_request_across_reset(6, 40, CFG_RESET_NS);
+    cfg_request_across_reset(1, 7, 2 * CFG_RESET_NS + 3.0);
+    wait_quiet(100.0);
+  endtask
+
+  // All resets together from a random state, released in random order
+  task automatic test_reset_all();
+    localparam int RESETS = NUM_PORTS + 2;
+    localparam int CORE = NUM_PORTS;
+    localparam int CFG = NUM_PORTS + 1;
+
+    for (int round = 0; round < 2; round++) begin
+      realtime assert_at [RESETS];
+      realtime release_at [RESETS];
+      bit asserted [RESETS];
+      bit released [RESETS];
+      logic [15:0] address;
+      logic [31:0] read_data;
+      realtime request_time;
+      realtime ack_time;
+      bit write;
+      bit done;
+      int change;
+
+      for (int p = 0; p < NUM_PORTS; p++) set_route(p, random.below(4), random.below(NUM_PORTS));
+      run_links();
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        idle_noise[p] = random.chance(50);
+        for (int k = 0; k < 16; k++) begin
+          send_cell(p, random.below(4), random.below(20));
+          if (random.chance(30)) queue_idle(p, random.range(1, 12));
+        end
+      end
+      #(150.0 + random.below(300));
+
+      // Assertions within 3 ns of each other, releases spread over 20 ns, and a register access
+      // in flight
+      write = random.chance(50);
+      address = port_address(random.below(NUM_PORTS), random.below(4));
+      fork
+        cfg_access(write, address, 32'h9, read_data, request_time, ack_time, done);
+        begin
+          #(random.below(CFG_PERIOD_NS * 1000) / 1000.0);
+          for (int r = 0; r < RESETS; r++) begin
+            assert_at[r] = $realtime + random.below(3000) / 1000.0;
+            release_at[r] = $realtime + 95.0 + random.below(20000) / 1000.0;
+            asserted[r] = 1'b0;
+            released[r] = 1'b0;
+          end
+          for (int r = 0; r < NUM_PORTS; r++) link_release_time[r] = release_at[r];
+          for (int event_count = 0; event_count < 2 * RESETS; event_count++) begin
+            realtime next;
+            int which;
+            next = 1.0e9;
+            which = 0;
+            for (int r = 0; r < RESETS; r++) begin
+              if (!asserted[r] && assert_at[r] < next) begin
+                next = assert_at[r];
+                which = r;
+              end
+              if (asserted[r] && !released[r] && release_at[r] < next) begin
+                next = release_at[r];
+                which = r;
+              end
+            end
+            if (next > $realtime) #(next - $realtime);
+            if (!asserted[which]) begin
+              asserted[which] = 1'b1;
+              assert_at[which] = $realtime;
+            end else begin
+              released[which] = 1'b1;
+              release_at[which] = $realtime;
+            end
+            if (which < NUM_PORTS) port_rst_n[which] = !released[which] ? 1'b0 : 1'b1;
+            else if (which == CORE) core_rst_n = !released[which] ? 1'b0 : 1'b1;
+            else cfg_rst_n = !released[which] ? 1'b0 : 1'b1;
+            if (released[which] && which == CORE) model.core_reset(assert_at[CORE], release_at[CORE]);
+            if (released[which] && which < NUM_PORTS) model.port_reset(which, assert_at[which], release_at[which]);
+          end
+          cfg_release_time = release_at[CFG];
+        end
+      join
+      change = route_change;
+
+      // Everything starts again from its reset values, except a write that the core reset made
+      // wait
+      wait_rx_drained();
+      park_links();
+      if (write && !done) begin
+        reg_read(address, read_data);
+        model.route_resolve(int'(address[12:10]), int'(address[5:0]), change, read_data[3:0], $realtime);
+      end
+      reg_check(address, {28'h0, model.route_now(int'(address[12:10]), int'(address[5:0]))}, "ROUTE after all resets");
+      reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after all resets");
+    end
+
+    for (int p = 0; p < NUM_PORTS; p++) set_route(p, 0, (p + 6) % NUM_PORTS);
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) send_cells(p, 0, 4);
+    wait_quiet();
+  endtask
+
+  // Each reset at its minimum length, stepped through the cycles of a clock-crossing transfer
+  // and of the register handshake, with a flit and a register request in the first cycle after
+  // it ends
+  task automatic first_cell_after_reset(int port, int index, int edges, bit core);
+    sms_flit item;
+    rx_queue[port].delete();
+
+    // Across a core reset the partner keeps its framing, so a cell it was sending is ended
+    // with a last flit that the tile must ignore
+    if (core && link_packet[port] != null && !link_packet[port].driven) begin
+      item = new(random.next(), 1'b1, 1'b1, null, -1);
+      rx_queue[port].push_back(item);
+      edges--;
+    end
+    queue_idle(port, edges - 1);
+    send_cells(port, index, 3);
+  endtask
+
+  task automatic test_reset_sweep();
+    localparam int PORT_STEPS = 16;
+    localparam int CORE_STEPS = 12;
+    localparam int CFG_STEPS = 10;
+    logic [31:0] value;
+
+    // Port 3 sends to port 6 and port 6 to port 3, so both FIFOs of both carry flits
+    set_route(3, 0, 6);
+    set_route(6, 0, 3);
+    run_links(8'h48);
+    for (int step = 0; step < PORT_STEPS; step++) begin
+      realtime start;
+      send_cells(3, 0, 4);
+      send_cells(6, 0, 4);
+      start = $realtime;
+      #(20.0 + step * 1.25 * PORT_NOMINAL_NS);
+      pulse_port_reset((step % 2) ? 6 : 3, PORT_RESET_NS);
+      fork
+        first_cell_after_reset((step % 2) ? 6 : 3, 0, 1 + step % 3, 1'b0);
+        reg_check(port_address(3, 0), 32'h8 | 32'd6, "ROUTE read in the first cycle after a port reset");
+      join
+      wait_rx_drained();
+      #(30.0);
+    end
+    wait_quiet(60.0);
+
+    // Port 3 sends to itself, and the route write meets the core reset in each cycle of the
+    // handshake
+    run_links();
+    set_route(3, 1, 3);
+    for (int step = 0; step < CORE_STEPS; step++) begin
+      realtime request_time;
+      realtime ack_time;
+      realtime reset_time;
+      logic [31:0] read_data;
+      bit done;
+      int change;
+      send_cells(3, 1, 6);
+      #(15.0);
+      fork
+        cfg_access(1'b1, port_address(3, 1), 32'h8 | 32'd3, read_data, request_time, ack_time, done);
+        begin
+          @(negedge cfg_clk);
+          #(step * 0.93 * CFG_PERIOD_NS / 4.0);
+          reset_time = $realtime;
+          pulse_core_reset(CORE_RESET_NS);
+          fork
+            first_cell_after_reset(3, 1, 2 + step % 5, 1'b1);
+          join_none
+        end
+      join
+
+      // The write survives when the reset came before it completed, else the reset clears it
+      change = route_change;
+      reg_read(port_address(3, 1), value);
+      model.route_resolve(3, 1, change, value[3:0], $realtime);
+      if (reset_time < request_time + CFG_PERIOD_NS / 2.0 && value !== 32'hB) begin
+        fail($sformatf("ROUTE written with the core reset %.2f ns before its capture reads %h", request_time +
+                       CFG_PERIOD_NS / 2.0 - reset_time, value));
+      end
+      if (reset_time > request_time + 1.5 * CFG_PERIOD_NS && value !== 32'h0) begin
+        fail($sformatf("ROUTE written before a core reset reads %h after it", value));
+      end
+      if (value !== 32'hB) set_route(3, 1, 3);
+      wait_rx_drained();
+      #(40.0);
+    end
+    wait_quiet(60.0);
+
+    // Register port reset at its minimum length, in quarter-cycle steps through the handshake
+    park_links();
+    for (int step = 0; step < CFG_STEPS; step++) begin
+      cfg_reset_during_access(5, 20, step % 2 == 0, step * 1.25 * CFG_PERIOD_NS, CFG_RESET_NS);
+    end
   endtask
 
   // Main
@@ -693,19 +1472,24 @@ module sms_tile_tb;
     random = new(salt);
     model = new(salt);
 
-    // Ports at nominal and at +-100 ppm, with phases that spread the edges
+    // Ports at nominal and at +-100 ppm in three groups, each group on one phase
     for (int p = 0; p < NUM_PORTS; p++) begin
       case (p % 3)
         0: port_period_ns[p] = PORT_NOMINAL_NS;
         1: port_period_ns[p] = PORT_FAST_NS;
         default: port_period_ns[p] = PORT_SLOW_NS;
       endcase
-      port_phase_ns[p] = 0.137 * p;
+      port_phase_ns[p] = 0.137 * (p % 3);
       port_clock_stopped[p] = 1'b0;
       idle_noise[p] = 1'b0;
       reset_edges[p] = 0;
       release_edges[p] = 0;
-      port_reset_pulse[p] = 1'b0;
+      port_reset_time[p] = -1000.0;
+      cut_time[p] = 0.0;
+      link_release_time[p] = 0.0;
+      port_release_edges[p] = 100;
+      link_in_reset[p] = 1'b0;
+      link_packet[p] = null;
       tx_count[p] = 0;
       closing_expected[p] = 0;
       delivered_count[p] = 0;
@@ -723,7 +1507,11 @@ module sms_tile_tb;
     if (test_name != "workload") begin
       core_phase_ns = random.below(941) / 1000.0;
       cfg_phase_ns = random.below(10000) / 1000.0;
-      for (int p = 0; p < NUM_PORTS; p++) port_phase_ns[p] = random.below(1200) / 1000.0;
+      for (int g = 0; g < 3; g++) begin
+        real phase;
+        phase = random.below(1200) / 1000.0;
+        for (int p = g; p < NUM_PORTS; p += 3) port_phase_ns[p] = phase;
+      end
     end
 
     cfg_req = 1'b0;
@@ -731,6 +1519,9 @@ module sms_tile_tb;
     cfg_addr = 16'h0;
     cfg_wdata = 32'h0;
     cfg_timing_exempt = 1'b0;
+    cfg_release_time = -1000.0;
+    core_reset_time = -1000.0;
+    cfg_reset_edges = 0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = 18'h0;
@@ -738,13 +1529,25 @@ module sms_tile_tb;
     $timeformat(-9, 3, " ns", 0);
     $display("test %s seed %0d core period %.4f ns", test_name, seed, core_period_ns);
     power_up();
+    park_links();
 
     case (test_name)
       "workload": test_workload();
+      "random": test_random();
+      "oversubscribe": test_oversubscribe();
+      "errors": test_errors();
+      "route_update": test_route_update();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_port": test_reset_port();
+      "reset_cfg": test_reset_cfg();
+      "reset_all": test_reset_all();
+      "reset_sweep": test_reset_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
-    wait_quiet();
+    wait_quiet(60.0);
+    park_links();
     check_idle();
     if (scan_out !== 18'h0) fail($sformatf("scan_out is %h in functional mode", scan_out));
     $display("cells delivered %0d, register accesses %0d, time %0t", delivered_total(), cfg_accesses, $realtime);
