@@ -181,9 +181,26 @@ def clock_domain(net):
         elif master.startswith("ICG"):
             net = pin_net(inst, "CLK")
         else:
+            ports = sorted(clock_ports_behind(inst, 3))
             root = plain(net.getName())
+            if ports:
+                root = f"{'/'.join(ports)} at {root}"
             break
     return root + (" inverted" if inverted else "")
+
+
+def clock_ports_behind(inst, depth):
+    ports = set()
+    for iterm in inst.getITerms():
+        if not iterm.isInputSignal() or iterm.getNet() is None:
+            continue
+        source = driver(iterm.getNet())
+        if isinstance(source, odb.dbBTerm):
+            if source.getName().endswith("clk"):
+                ports.add(plain(source.getName()))
+        elif source is not None and depth > 0:
+            ports |= clock_ports_behind(source.getInst(), depth - 1)
+    return ports
 
 
 def loads_through_buffers(net):
@@ -391,16 +408,20 @@ def check_pins_tile(check, block):
     judge_side(check, "register port pins", sides, r"^cfg_", "west")
     judge_side(check, "scan pins", sides, r"^scan_", "west")
     found = partitions(block)
+    limit = TARGETS["sms_tile"]["channel_um"]
     for port in range(8):
         edge = "north" if port < 4 else "south"
         judge_side(check, f"link {port} pins", sides, rf"^port{port}_", edge)
         if port in found:
+            # The port clock enters beside the link pins, in the channel next to the partition
             box = box_um(block, found[port].getBBox())
-            far = [name for name, (side, x, y) in sides.items()
-                   if name.startswith(f"port{port}_") and x is not None and not box[0] <= x <= box[2]]
+            reach = {name: (box[0] - limit, box[2] + limit) if name == f"port{port}_clk" else (box[0], box[2])
+                     for name in sides if name.startswith(f"port{port}_")}
+            far = [name for name, (low, high) in reach.items()
+                   if sides[name][1] is not None and not low <= sides[name][1] <= high]
             check.judge(f"link {port} pins", not far,
-                        f"within the span of u_port{port} ({box[0]:.1f} to {box[2]:.1f} um)"
-                        + (f", outside it: {', '.join(sorted(far)[:4])}" if far else ""))
+                        f"within the span of u_port{port} ({box[0]:.1f} to {box[2]:.1f} um), its clock within"
+                        f" {limit:.0f} um of it" + (f", outside: {', '.join(sorted(far)[:4])}" if far else ""))
     if "core_clk" in sides and 1 in found and 2 in found:
         side, x, y = sides["core_clk"]
         west = box_um(block, found[1].getBBox())[2]
@@ -665,6 +686,34 @@ def check_synchronizers(check, block):
     check.judge("plain flops", not strays,
                 f"{len(plain_flops)} flops outside the chains, {len(first)} synchronizer first stages"
                 + (f"; not a synchronizer stage: {', '.join(strays[:6])}" if strays else ""))
+
+    # A scan flop that takes a flop of another clock straight into its D and feeds one flop of its
+    # own clock is a synchronizer stage that the swap did not recognise
+    domains = {}
+    suspects = []
+    for inst in block.getInsts():
+        if not SCAN_FLOP.match(inst.getMaster().getName()):
+            continue
+        source = source_through_buffers(pin_net(inst, "D"))
+        if not isinstance(source, odb.dbITerm):
+            continue
+        launcher = source.getInst()
+        if not (SCAN_FLOP.match(launcher.getMaster().getName()) or PLAIN_FLOP.match(launcher.getMaster().getName())):
+            continue
+        for member in (inst, launcher):
+            if member.getId() not in domains:
+                domains[member.getId()] = clock_domain(pin_net(member, "CLK"))
+        if domains[inst.getId()] == domains[launcher.getId()]:
+            continue
+        loads = [load for load in loads_through_buffers(pin_net(inst, "QN"))
+                 if isinstance(load, odb.dbBTerm) or load.getMTerm().getName() != "SI"
+                 and not LATCH.match(load.getInst().getMaster().getName())]
+        if len(loads) == 1 and isinstance(loads[0], odb.dbITerm) and loads[0].getMTerm().getName() == "D" \
+                and loads[0].getInst().getMaster().isSequential():
+            suspects.append(plain(inst.getName()))
+    check.judge("scan flops at crossings", not suspects,
+                "no scan flop takes another clock's flop straight into a single flop" if not suspects
+                else f"{len(suspects)} scan flops look like synchronizer stages: {', '.join(suspects[:6])}")
     return set(first)
 
 

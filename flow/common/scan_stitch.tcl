@@ -22,6 +22,28 @@ proc scan_stitch::input_port {net} {
   return NULL
 }
 
+# Clock ports within a few gates of a clock root, to name a scan clock mux by what it selects
+proc scan_stitch::clock_ports_behind {inst depth} {
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set port [scan_stitch::input_port [$iterm getNet]]
+    if {$port ne "NULL"} {
+      if {[string match *clk [$port getName]]} {
+        lappend ports [$port getName]
+      }
+    } elseif {$depth > 0} {
+      set source [scan_stitch::driver [$iterm getNet]]
+      if {$source ne "NULL"} {
+        lappend ports {*}[scan_stitch::clock_ports_behind [$source getInst] [expr {$depth - 1}]]
+      }
+    }
+  }
+  return [lsort -unique $ports]
+}
+
 # Clock root of a register: the port or the net where its tree starts, through buffers,
 # inverters and clock gates. At the tile that is the output of a scan clock mux.
 proc scan_stitch::clock_domain {net} {
@@ -47,7 +69,11 @@ proc scan_stitch::clock_domain {net} {
     } elseif {[regexp {^ICG} $master_name]} {
       set net [[$inst findITerm CLK] getNet]
     } else {
+      set ports [scan_stitch::clock_ports_behind $inst 3]
       set root [$net getName]
+      if {[llength $ports] > 0} {
+        set root "[join $ports /] at [$net getName]"
+      }
       break
     }
     if {$net eq "NULL"} {
