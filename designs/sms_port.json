@@ -39,9 +39,45 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sms_tile_tb",
+    "files": [
+      "rtl/sms_clock_mux.sv",
+      "rtl/sms_slot_arbiter.sv",
+      "rtl/sms_free_map.sv",
+      "rtl/sms_queue_ctrl.sv",
+      "rtl/sms_queue_ram.sv",
+      "rtl/sms_bank.sv",
+      "rtl/sms_write_xbar.sv",
+      "rtl/sms_read_reg.sv",
+      "rtl/sms_reg_port.sv",
+      "rtl/sms_tile.sv",
+      "macros/fakeram_256x64.sv",
+      "macros/fakeregfile_64x64.sv",
+      "tb/sms_ref_pkg.sv",
+      "tb/sms_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=oversubscribe",
+      "+test=errors",
+      "+test=route_update",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_port",
+      "+test=reset_cfg",
+      "+test=reset_all",
+      "+test=reset_sweep"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/sms_ref_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

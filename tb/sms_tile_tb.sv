@@ -152,9 +152,8 @@ module sms_tile_tb;
   endfunction
 
   function automatic void take_model_errors();
-    while (model != null && model.messages.size() > 0) begin
-      fail(model.messages.pop_front());
-    end
+    if (model == null) return;
+    while (model.messages.size() > 0) fail(model.messages.pop_front());
   endfunction
 
   // Clocks
@@ -233,10 +232,23 @@ module sms_tile_tb;
   bit link_in_reset [NUM_PORTS];
   sms_cell link_packet [NUM_PORTS];
 
+  // The simulator may evaluate both sides of || and &&, so the queue front is only read here
+  function automatic int front_index(int port);
+    if (rx_queue[port].size() == 0) return -2;
+    return rx_queue[port][0].index;
+  endfunction
+
+  function automatic bit front_of_packet(int port, sms_cell packet);
+    if (rx_queue[port].size() == 0 || packet == null) return 0;
+    return rx_queue[port][0].packet == packet || rx_queue[port][0].packet == null;
+  endfunction
+
   function automatic bit front_cell_fits(int port);
     sms_flit first;
+    if (rx_queue[port].size() == 0) return 0;
     first = rx_queue[port][0];
-    if (first.packet == null || first.index != 0) return 0;
+    if (first.packet == null) return 0;
+    if (first.index != 0) return 0;
     foreach (rx_queue[port][k]) begin
       if (rx_queue[port][k].packet == first.packet && rx_queue[port][k].index == first.packet.length - 1) begin
         return $realtime + (k + 2) * port_period_ns[port] < link_release_time[port];
@@ -259,15 +271,12 @@ module sms_tile_tb;
         if (!link_in_reset[p]) begin
           link_in_reset[p] = 1'b1;
           model.link_reset(p);
-          while (rx_queue[p].size() > 0 && link_packet[p] != null &&
-                 (rx_queue[p][0].packet == link_packet[p] || rx_queue[p][0].packet == null)) begin
-            void'(rx_queue[p].pop_front());
-          end
+          while (front_of_packet(p, link_packet[p])) void'(rx_queue[p].pop_front());
         end
-        send = rx_queue[p].size() > 0 && (front_cell_fits(p) || rx_queue[p][0].index != 0);
+        send = front_cell_fits(p) || front_index(p) >= 1 || front_index(p) == -1;
       end else begin
         link_in_reset[p] = 1'b0;
-        if (port_release_edges[p] + 1 < RESET_EDGES && (rx_queue[p].size() == 0 || rx_queue[p][0].index <= 0)) begin
+        if (port_release_edges[p] + 1 < RESET_EDGES && front_index(p) <= 0) begin
           send = 1'b0;
         end
       end
@@ -1371,10 +1380,12 @@ module sms_tile_tb;
 
     // Across a core reset the partner keeps its framing, so a cell it was sending is ended
     // with a last flit that the tile must ignore
-    if (core && link_packet[port] != null && !link_packet[port].driven) begin
-      item = new(random.next(), 1'b1, 1'b1, null, -1);
-      rx_queue[port].push_back(item);
-      edges--;
+    if (core && link_packet[port] != null) begin
+      if (!link_packet[port].driven) begin
+        item = new(random.next(), 1'b1, 1'b1, null, -1);
+        rx_queue[port].push_back(item);
+        edges--;
+      end
     end
     queue_idle(port, edges - 1);
     send_cells(port, index, 3);
