@@ -44,11 +44,13 @@ module sms_free_map
   end
 
   always_comb begin
-    node_any = '{default: '0};
-    node_index = '{default: '{default: '0}};
-    for (int i = 0; i < NUM_CELLS; i++) begin
-      node_any[0][i] = search_bits[i];
+    for (int k = 0; k <= CELL_ADDR_BITS; k++) begin
+      node_any[k] = '0;
+      for (int n = 0; n < NUM_CELLS; n++) begin
+        node_index[k][n] = '0;
+      end
     end
+    node_any[0] = search_bits;
     for (int k = 1; k <= CELL_ADDR_BITS; k++) begin
       for (int n = 0; n < (NUM_CELLS >> k); n++) begin
         node_any[k][n] = node_any[k-1][2*n] | node_any[k-1][2*n+1];
@@ -75,14 +77,15 @@ module sms_free_map
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_count <= (CELL_ADDR_BITS + 1)'(NUM_CELLS);
-    end else if (allocate && !release_valid) begin
+    end else if (allocate) begin
       free_count <= free_count - 1'b1;
-    end else if (release_valid && !allocate) begin
+    end else if (release_valid) begin
       free_count <= free_count + 1'b1;
     end
   end
 
-  // A cell is owned once: allocated only while free, freed only while allocated
+  // A cell is owned once: cleared only while free, freed only while allocated, and allocation and
+  // release fall on edges of opposite parity
   always @(posedge clk) begin
     assert (!rst_n || !allocate || free_bits[allocate_cell]);
     assert (!rst_n || !release_valid || !free_bits[release_cell]);

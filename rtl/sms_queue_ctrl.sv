@@ -26,11 +26,14 @@ module sms_queue_ctrl
   logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] readable;
   logic [NUM_PORTS-1:0] reserved_increment;
   logic [NUM_PORTS-1:0] readable_increment;
+  logic [NUM_PORTS-1:0] reaches_depth;
 
   always_comb begin
     for (int o = 0; o < NUM_PORTS; o++) begin
       reserved_increment[o] = write_load && write_queue == o[PORT_BITS-1:0];
       readable_increment[o] = write_commit && write_queue == o[PORT_BITS-1:0];
+      reaches_depth[o] = reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)
+                         || (reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH - 1));
     end
   end
 
@@ -69,8 +72,7 @@ module sms_queue_ctrl
       if (!rst_n) begin
         queue_full[o] <= 1'b0;
       end else if (!write_phase) begin
-        queue_full[o] <= !read_grant[o] && (reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)
-                                            || (reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH - 1)));
+        queue_full[o] <= reaches_depth[o] && !read_grant[o];
       end
     end
   end

@@ -1,8 +1,9 @@
 // Slot arbiter. Write slots fall on even core edges and read slots on odd ones, and each kind of
 // slot is granted round-robin over the eight ports, starting after the port it granted last. The
-// grant cycle holds only the pick and the muxes behind it, because the read eligibility vector
-// and the queue-full and free-cell flags are registered one edge ahead. The arbiter also keeps
-// the egress credits and the valid and address stages of both slot pipelines.
+// read eligibility vector is registered one edge ahead, and write eligibility is formed from the
+// registered request, destination, queue-full and free-cell flags, so the grant cycle holds little
+// more than the pick and the muxes behind it. The arbiter also keeps the egress credits and the
+// valid and address stages of both slot pipelines.
 module sms_slot_arbiter
   import sms_pkg::*;
 (
