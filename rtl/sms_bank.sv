@@ -19,7 +19,9 @@ module sms_bank
   logic [BANK_BITS-1:0] write_word;
   logic write_word_clk;
 
-  // Write path loads on odd edges (write e1), read path on even edges (read e1)
+  // Write path loads on odd edges (write e1), read path on even edges (read e1). Every bank keeps
+  // its own copy of these registers in its channel, so keep synthesis from merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       chip_enable <= 1'b0;
