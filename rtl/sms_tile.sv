@@ -638,7 +638,8 @@ module sms_tile
     .drop_queue(drop_queue)
   );
 
-  // Read grant to the rd_valid pin flop at exactly 2 edges: set at e2, sampled at e3
+  // Read grant to the rd_valid pin flop in exactly 2 edges. The flop is set at e2, so it is
+  // sampled one edge later.
   always @(posedge core_clock) begin
     assert (!core_reset_n || (rd_valid == $past(read_grant, 3)));
   end
