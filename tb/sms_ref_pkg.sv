@@ -75,10 +75,28 @@ package sms_ref_pkg;
   endclass
 
   // Cell payload
-  // Flit 0 carries the route index in [5:0], the source in [8:6] and the sequence number in
-  // [24:9]. Flits 1 to 15 carry their index in [3:0], the source in [6:4] and the sequence number
-  // in [22:7]. Flit 15 ends with a checksum of flits 0 to 14 in [63:32], so that a received cell
-  // names its origin and shows corruption even where its first flit is damaged.
+  // Flit 0 carries the route index in [5:0], the source in [8:6] and the serial number in [24:9].
+  // Flit 15 carries the source in [6:4], the serial number in [22:7] and a checksum of flits 0 to
+  // 14 in [63:32], so that a received cell names its origin and shows corruption even where its
+  // first flit is damaged. Every other bit is pseudo-random. The serial numbers are scrambled
+  // with a word of their source, so that their high bits, which a short run never reaches, still
+  // take both values across the ports.
+  function automatic logic [15:0] serial_mask(int source, int flit);
+    logic [63:0] word;
+    word = mix64({32'h5E71_A100, 16'(flit), 16'(source)});
+    return word[15:0];
+  endfunction
+
+  function automatic int flit_source(flit_t flit, int index);
+    return (index == 0) ? int'(flit[8:6]) : int'(flit[6:4]);
+  endfunction
+
+  function automatic int flit_serial(flit_t flit, int index);
+    int source;
+    source = flit_source(flit, index);
+    return (index == 0) ? int'(flit[24:9] ^ serial_mask(source, 0)) : int'(flit[22:7] ^ serial_mask(source, index));
+  endfunction
+
   function automatic flit_t payload_word(logic [63:0] salt, int source, int serial, int index);
     return mix64(salt ^ {32'(serial), 8'(source), 8'(index), 16'h5A3C});
   endfunction
@@ -125,10 +143,8 @@ package sms_ref_pkg;
       for (int k = 0; k < FLITS_PER_CELL; k++) begin
         flits[k] = payload_word(salt, source, serial, k);
       end
-      flits[0][24:0] = {16'(serial), 3'(source), 6'(route_index)};
-      for (int k = 1; k < FLITS_PER_CELL; k++) begin
-        flits[k][22:0] = {16'(serial), 3'(source), 4'(k)};
-      end
+      flits[0][24:0] = {16'(serial) ^ serial_mask(source, 0), 3'(source), 6'(route_index)};
+      flits[FLITS_PER_CELL-1][22:4] = {16'(serial) ^ serial_mask(source, FLITS_PER_CELL - 1), 3'(source)};
       flits[FLITS_PER_CELL-1][63:32] = cell_checksum(flits);
       length = FLITS_PER_CELL;
       last_position = FLITS_PER_CELL;
@@ -520,12 +536,12 @@ package sms_ref_pkg;
       sms_cell packet;
       logic [31:0] checksum;
 
-      source = int'(flits[0][8:6]);
-      serial = int'(flits[0][24:9]);
+      source = flit_source(flits[0], 0);
+      serial = flit_serial(flits[0], 0);
       packet = find_cell(source, serial);
       if (packet == null) begin
-        source = int'(flits[FLITS_PER_CELL-1][6:4]);
-        serial = int'(flits[FLITS_PER_CELL-1][22:7]);
+        source = flit_source(flits[FLITS_PER_CELL-1], FLITS_PER_CELL - 1);
+        serial = flit_serial(flits[FLITS_PER_CELL-1], FLITS_PER_CELL - 1);
         packet = find_cell(source, serial);
       end
       checksum = cell_checksum(flits);
@@ -580,7 +596,7 @@ package sms_ref_pkg;
     // Output side: part of a cell was sent when a reset cut it
     function void tx_fragment(int output_port, flit_t first_flit, int length, realtime at_time);
       sms_cell packet;
-      packet = find_cell(int'(first_flit[8:6]), int'(first_flit[24:9]));
+      packet = find_cell(flit_source(first_flit, 0), flit_serial(first_flit, 0));
       if (packet != null) packet.cut_count++;
     endfunction
 

@@ -367,6 +367,7 @@ module sms_tile_tb;
   int stream_cells [NUM_PORTS];
   int idle_cycles [NUM_PORTS];
   int closing_flits [NUM_PORTS];
+  int core_cut_lengths [FLITS_PER_CELL];
 
   typedef struct {
     int source;
@@ -397,6 +398,8 @@ module sms_tile_tb;
           cut_time[p] = $realtime;
           if (port_rst_n[p] !== 1'b1 || $realtime - port_reset_time[p] < 2 * RESET_EDGES * port_period_ns[p]) begin
             closing_expected[p] = 0;
+          end else begin
+            core_cut_lengths[tx_count[p]]++;
           end
           tx_count[p] = 0;
         end else begin
@@ -432,8 +435,8 @@ module sms_tile_tb;
             end else begin
               tx_record_t record;
               model.tx_cell(p, tx_flits[p], tx_start_time[p]);
-              record.source = int'(tx_flits[p][0][8:6]);
-              record.serial = int'(tx_flits[p][0][24:9]);
+              record.source = flit_source(tx_flits[p][0], 0);
+              record.serial = flit_serial(tx_flits[p][0], 0);
               record.first_time = tx_start_time[p];
               tx_log[p].push_back(record);
               delivered_count[p]++;
@@ -832,23 +835,22 @@ module sms_tile_tb;
   endtask
 
   // Outputs 0 to 3 at 200% until their queues and the free cells run out, then cells for the
-  // other outputs wait or are dropped for no buffer. Afterwards output 5's clock is stopped while
-  // two inputs send to it, which fills its egress and its queue and discards the rest exactly, and
-  // its reset then drains it without a clock.
+  // other outputs wait or are dropped for no buffer. Afterwards the clocks of ports 4 to 7 stop
+  // while ports 0 to 3 send to them, which fills their egress buffers and queues and the whole
+  // store exactly and discards the rest at the full queues. Their resets then drain them without
+  // a clock.
   task automatic test_oversubscribe();
     localparam int CELLS = 84;
-    localparam int STOPPED = 5;
-    localparam int STOPPED_CELLS = 72;
+    localparam int STOPPED_CELLS = 70;
     logic [31:0] value;
-    logic [31:0] queue_full_before;
-    logic [31:0] discarded_before;
-    logic [31:0] sent_before;
+    logic [31:0] queue_full_before [NUM_PORTS];
+    logic [31:0] discarded_before [NUM_PORTS];
+    logic [31:0] sent_before [NUM_PORTS];
     int held;
 
     for (int p = 0; p < NUM_PORTS; p++) set_route(p, p % 4, p % 4);
     for (int p = 4; p < NUM_PORTS; p++) set_route(p, 4 + (p + 1) % 4, 4 + (p + 1) % 4);
-    set_route(0, STOPPED, STOPPED);
-    set_route(1, STOPPED, STOPPED);
+    for (int p = 0; p < 4; p++) set_route(p, 4 + p, 4 + p);
     model.allow_no_buffer = 1'b1;
     model.allow_queue_full = 1'b1;
     run_links();
@@ -875,41 +877,55 @@ module sms_tile_tb;
     end
     wait_quiet(100.0);
 
-    // Stopped output clock
-    reg_read(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + STOPPED), queue_full_before);
-    reg_read(port_address(STOPPED, int'(REG_TX_DISCARDED)), discarded_before);
-    reg_read(port_address(STOPPED, int'(REG_TX_CELLS)), sent_before);
-    port_clock_stopped[STOPPED] = 1'b1;
-    #(5.0);
-    send_cells(0, STOPPED, STOPPED_CELLS / 2);
-    send_cells(1, STOPPED, STOPPED_CELLS / 2);
+    // Stopped output clocks
+    park_links();
+    for (int o = 4; o < NUM_PORTS; o++) begin
+      reg_read(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + o), queue_full_before[o]);
+      reg_read(port_address(o, int'(REG_TX_DISCARDED)), discarded_before[o]);
+      reg_read(port_address(o, int'(REG_TX_CELLS)), sent_before[o]);
+    end
+    run_links(8'h0F);
+    for (int p = 0; p < 4; p++) send_cells(p, 4 + p, STOPPED_CELLS);
     wait_rx_drained();
-    #(200.0);
+    #(100.0);
+    park_links(8'h0F);
     held = CELL_BUFFERS + EGRESS_FIFO_DEPTH / FLITS_PER_CELL;
-    reg_check(tile_address(int'(REG_QUEUE_LENGTH_BASE) + STOPPED), QUEUE_DEPTH, "QUEUE_LENGTH of the stopped output");
-    reg_check(tile_address(int'(REG_CREDITS_BASE) + STOPPED), 32'h0, "CREDITS of the stopped output");
-    reg_check(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + STOPPED),
-              queue_full_before + STOPPED_CELLS - QUEUE_DEPTH - held, "DROP_QUEUE_FULL of the stopped output");
-    reg_check(tile_address(int'(REG_FREE_CELLS)), NUM_CELLS - QUEUE_DEPTH, "FREE_CELLS with the stopped output full");
-    reg_check(port_address(STOPPED, int'(REG_TX_CELLS)), sent_before + EGRESS_FIFO_DEPTH / FLITS_PER_CELL,
-              "TX_CELLS of the stopped output");
+    reg_check(tile_address(int'(REG_FREE_CELLS)), 32'h0, "FREE_CELLS with four outputs stopped and full");
+    for (int o = 4; o < NUM_PORTS; o++) begin
+      reg_check(tile_address(int'(REG_QUEUE_LENGTH_BASE) + o), QUEUE_DEPTH, "QUEUE_LENGTH of a stopped output");
+      reg_check(tile_address(int'(REG_CREDITS_BASE) + o), 32'h0, "CREDITS of a stopped output");
+      reg_check(tile_address(int'(REG_DROP_QUEUE_FULL_BASE) + o),
+                queue_full_before[o] + STOPPED_CELLS - QUEUE_DEPTH - held, "DROP_QUEUE_FULL of a stopped output");
+      reg_check(port_address(o, int'(REG_TX_CELLS)), sent_before[o] + EGRESS_FIFO_DEPTH / FLITS_PER_CELL,
+                "TX_CELLS of a stopped output");
+    end
 
-    // Its reset drains it without a clock, and the clock then runs for the minimum length
-    pulse_stopped_port_reset(STOPPED);
-    reg_check(port_address(STOPPED, int'(REG_TX_DISCARDED)), discarded_before + QUEUE_DEPTH + CELL_BUFFERS,
-              "TX_DISCARDED of the stopped output after its reset");
+    // Their resets drain them without a clock, and the clocks then run for the minimum length
+    pulse_stopped_port_reset(8'hF0);
+    for (int o = 4; o < NUM_PORTS; o++) begin
+      reg_check(port_address(o, int'(REG_TX_DISCARDED)), discarded_before[o] + QUEUE_DEPTH + CELL_BUFFERS,
+                "TX_DISCARDED of a stopped output after its reset");
+    end
+    reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after the stopped outputs drained");
   endtask
 
-  task automatic pulse_stopped_port_reset(int port);
+  task automatic pulse_stopped_port_reset(int mask);
     realtime assert_time;
     assert_time = $realtime;
-    port_rst_n[port] = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (mask[p]) port_rst_n[p] = 1'b0;
+    end
     #(600.0);
-    port_clock_stopped[port] = 1'b0;
-    #(PORT_RESET_NS + 2.0 * PORT_SLOW_NS);
-    port_rst_n[port] = 1'b1;
-    model.port_reset(port, assert_time, $realtime);
+    run_links(mask);
+    #(PORT_RESET_NS);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (mask[p]) begin
+        port_rst_n[p] = 1'b1;
+        model.port_reset(p, assert_time, $realtime);
+      end
+    end
     #(20.0);
+    park_links(mask);
   endtask
 
   // Framing errors and invalid routes, each counted once by the first reason that applies
@@ -1068,6 +1084,30 @@ module sms_tile_tb;
     reg_write(port_address(6, int'(REG_STATUS)), 32'hFFFF_FFFF);
     reg_check(port_address(6, int'(REG_STATUS)), 32'h0, "STATUS after a write");
 
+    // Every route entry of every port, read by traffic: one or two entries of each port are
+    // valid and a cell through each of the 64 entries either leaves at the entry's output or is
+    // dropped for its route
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      set_route(p, 40 + p, (p + 3) % NUM_PORTS);
+      set_route(p, 17 + 5 * p, (p + 6) % NUM_PORTS);
+    end
+    run_links();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      int order [ROUTE_ENTRIES];
+      for (int i = 0; i < ROUTE_ENTRIES; i++) order[i] = i;
+      for (int i = ROUTE_ENTRIES - 1; i > 0; i--) begin
+        int j;
+        int t;
+        j = random.below(i + 1);
+        t = order[i];
+        order[i] = order[j];
+        order[j] = t;
+      end
+      for (int i = 0; i < ROUTE_ENTRIES; i++) send_cell(p, order[i]);
+    end
+    wait_quiet(60.0);
+    park_links();
+
     // STATUS[8] follows the port reset
     run_links(8'h04);
     port_rst_n[2] = 1'b0;
@@ -1120,7 +1160,6 @@ module sms_tile_tb;
     reg_check(port_address(0, 0), 32'h0, "ROUTE after a core reset");
     for (int p = 0; p < NUM_PORTS; p++) set_route(p, 0, (p + 3) % NUM_PORTS);
     wait_quiet();
-    $display("closing flits seen: %0d", closing_total());
   endtask
 
   function automatic int closing_total();
@@ -1460,6 +1499,23 @@ module sms_tile_tb;
     end
     wait_quiet(60.0);
 
+    // Core resets timed from the transmitted flit count, so that on every port one cut falls
+    // early in a cell and one leaves the 15-flit fragment that needs a flit without last ahead
+    // of the closing flit
+    park_links();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      run_links(1 << p);
+      for (int cut = 0; cut < 2; cut++) begin
+        set_route(p, 1, p);
+        send_cells(p, 1, 4);
+        wait (tx_count[p] == ((cut == 0) ? 4 : 13));
+        pulse_core_reset(CORE_RESET_NS);
+        wait_rx_drained();
+        #(30.0);
+      end
+      park_links(1 << p);
+    end
+
     // Register port reset at its minimum length, in quarter-cycle steps through the handshake
     park_links();
     for (int step = 0; step < CFG_STEPS; step++) begin
@@ -1474,6 +1530,7 @@ module sms_tile_tb;
 
     errors = 0;
     cfg_accesses = 0;
+    foreach (core_cut_lengths[k]) core_cut_lengths[k] = 0;
     clocks_ready = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
@@ -1560,6 +1617,14 @@ module sms_tile_tb;
     wait_quiet(60.0);
     park_links();
     check_idle();
+    if (closing_total() > 0) begin
+      string lengths;
+      lengths = "";
+      for (int k = 1; k < FLITS_PER_CELL; k++) begin
+        if (core_cut_lengths[k] > 0) lengths = {lengths, $sformatf(" %0d:%0d", k, core_cut_lengths[k])};
+      end
+      $display("closing flits %0d, cells cut by a core reset after flit (count)%s", closing_total(), lengths);
+    end
     if (scan_out !== 18'h0) fail($sformatf("scan_out is %h in functional mode", scan_out));
     $display("cells delivered %0d, register accesses %0d, time %0t", delivered_total(), cfg_accesses, $realtime);
     finish_run();
