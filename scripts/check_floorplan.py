@@ -796,6 +796,18 @@ def check_scan(check, block, targets, report_path, rtl_dir):
             check.judge(f"chain {chain} report", good,
                         f"header gives {summary['flops']} flops and {summary['lockups']} lockups")
 
+    # Scan enables: every scan flop and clock gate from the scan_en port, through buffers only
+    enables = [inst for inst in block.getInsts()
+               if SCAN_FLOP.match(inst.getMaster().getName()) or inst.getMaster().getName().startswith("ICG")]
+    stray_enables = []
+    for inst in enables:
+        source = source_through_buffers(pin_net(inst, "SE"))
+        if not (isinstance(source, odb.dbBTerm) and plain(source.getName()) == "scan_en"):
+            stray_enables.append(plain(inst.getName()))
+    check.judge("scan enables", not stray_enables,
+                f"{len(enables) - len(stray_enables)} of {len(enables)} scan flops and clock gates take SE from scan_en"
+                + (f"; not from scan_en: {', '.join(stray_enables[:6])}" if stray_enables else ""))
+
     missing = [plain(inst.getName()) for key, inst in scan_flops.items() if key not in chained]
     doubled = [plain(scan_flops[key].getName()) for key, where in chained.items() if len(where) > 1]
     check.judge("scan flops", not missing and not doubled,
