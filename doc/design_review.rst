@@ -5,9 +5,12 @@ The plan was reviewed against the requirements before any design work, by workin
 through it and recomputing its budgets. Each finding below was shown with a failing case, and the
 plan and the interface specification now carry its fix. Findings 13 to 15 came from a second pass
 over the reset and clock-crossing rules. Finding 16 was found by reasoning while the reset rules
-were written down, and its fix is in the RTL and the interface specification. The bench runs named
-here are those of the testbench (``+test=...``), and the assertions are SystemVerilog assertions
-inside the RTL, because the testbench does not reach inside the design.
+were written down, and its fix is in the RTL and the interface specification. Finding 17 is a
+weakness of the RTL found by reasoning, and it is open. The runs named here are those of the
+testbench (``+test=...``), and the assertions are SystemVerilog assertions inside the RTL modules
+named, because the testbench does not reach inside the design. Every testbench run is built with
+the assertions enabled. The table names what covers each finding, and the results are kept in the
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -26,6 +29,7 @@ inside the RTL, because the testbench does not reach inside the design.
      - A port granted in one write slot is not eligible in the next write slot.
      - scoreboard of ``+test=workload`` and ``+test=random +seed=1`` (duplicated or misrouted
        cell), assertion that no port is granted in two successive write slots
+       (``sms_slot_arbiter``)
    * - 2
      - With rd_valid launched four edges after the grant and registered at the pin, the egress
        gate opens when the read register already holds the next read's cell, so one port stores a
@@ -33,16 +37,18 @@ inside the RTL, because the testbench does not reach inside the design.
      - serious
      - rd_valid leaves a top flop at read e2, is registered in the partition at e3, and the
        egress buffer captures at e4, in the middle of the read register's two cycles.
-     - ``+test=workload`` (reads in successive slots to different ports), assertion of read grant
-       to egress capture at 4 edges
+     - ``+test=workload`` (reads in successive slots to different ports). Read grant to egress
+       capture at 4 edges is asserted in two parts, the rd_valid pin set 2 edges after the grant
+       (``sms_tile``) and the capture 2 edges after that (``sms_egress``).
    * - 3
      - Queue RAM writes at write e1 and reads at read e0 fall on the same parity, so a read and a
        masked write of one row meet in one edge, which the macro's Liberty does not define.
      - moderate
      - The queue RAM is written at write e2 (even edges) and read at read e0 (odd edges). The full
-       check uses a reserved count raised at the grant.
-     - assertions that the queue RAM is never read and written in one edge, and that banks write
-       on even and read on odd edges
+       check uses a reserved count that includes granted writes. The RTL raises it at write e1
+       rather than at the grant, and its full flag counts the write still pending.
+     - assertions that the queue RAM is never read and written in one edge (``sms_queue_ram``),
+       and that banks write on even and read on odd edges (``sms_tile``)
    * - 4
      - At CELL_BUFFERS = 2 with an 8-deep egress FIFO the credit loop leaves 0 to 4 cycles of
        slack, so an output can run dry between cells at full load.
@@ -56,7 +62,8 @@ inside the RTL, because the testbench does not reach inside the design.
      - moderate
      - The limits are read from the grant (write 2 edges, read 4), and the round-robin wait of at
        most 16 core cycles is stated on its own.
-     - assertions of both latencies from the grant and of the wait bound
+     - assertions of both latencies from the grant (``sms_tile``, ``sms_egress``) and of the
+       wait bound (``sms_slot_arbiter``)
    * - 6
      - A core reset alone clears the core end of an idle egress FIFO, and the port end then sees
        11 entries and sends 11 stale flits. A port reset alone splices flits 1 to 7 of one cell
@@ -123,8 +130,13 @@ inside the RTL, because the testbench does not reach inside the design.
        data, and every functional flop resets synchronously. Each FIFO end synchronizes the AND
        of both raw resets, and the far end is in reset before a cleared pointer can reach its
        logic. That delay is part of each minimum length.
-     - ``+test=reset_sweep``, ``+test=reset_all``, assertions that credits stay within 0 and
-       CELL_BUFFERS, setup and hold of the synchronizer outputs in the timing sign-off
+     - ``+test=reset_sweep`` (each reset at its minimum length, stepped through the cycles of a
+       FIFO transfer and of the register handshake), ``+test=reset_all`` (all resets together
+       from a random state). Assertions that a read is never granted without a credit and no
+       credit returns above CELL_BUFFERS (``sms_slot_arbiter``), that rd_credit follows only a
+       freed buffer and never exceeds the buffers filled (``sms_egress``), and that no FIFO is
+       written when full or read when empty (``sms_async_fifo``). Setup and hold of the
+       synchronizer outputs in the timing sign-off.
    * - 14
      - An output held in reset never returns credits, so its queue fills to 64. If a full queue
        made requests wait, every input whose oldest cell is for that output would stall, and
@@ -133,8 +145,12 @@ inside the RTL, because the testbench does not reach inside the design.
      - While port_rst_n is seen, the egress side discards its cells and returns their credits
        (TX_DISCARDED). A request for a queue with 64 entries is granted, discarded and counted
        (DROP_QUEUE_FULL). Only traffic for the dead output is lost.
-     - ``+test=reset_port`` (one output held in reset while the others keep sending to it),
-       ``+test=oversubscribe``
+     - ``+test=reset_port`` (output 5 held in reset for 300 ns while inputs keep sending to it,
+       and every output with a live input must keep streaming), ``+test=oversubscribe`` (stopped
+       outputs fill their queues, their DROP_QUEUE_FULL is checked, and their resets then drain
+       them without a clock, checked in TX_DISCARDED and FREE_CELLS). Assertions that the
+       reserved count never exceeds QUEUE_DEPTH and is never raised at it
+       (``sms_queue_ctrl``), and the credit assertions of finding 13.
    * - 15
      - A core reset cuts a cell on tx. After the reset the next cell follows the fragment, so the
        receiver splices the two or drops the next cell for a missing last.
@@ -142,18 +158,34 @@ inside the RTL, because the testbench does not reach inside the design.
      - The port-side tx_cell_open flag, which core_rst_n does not clear, makes the port send one
        flit with tx_last = 1 and data 0 before the next cell. A port reset also resets the link
        partner's framing, so after it the next cell starts clean.
-     - ``+test=reset_core`` and ``+test=reset_sweep`` (the testbench's link receiver checks the
-       framing and data of every cell after the reset)
+     - ``+test=reset_core`` and ``+test=reset_sweep``. The testbench's link receiver fails a run
+       when no closing flit follows a cell cut by a core reset, and checks the framing and data of
+       every cell after the reset. No RTL assertion covers it.
    * - 16
      - When the core reset of finding 15 falls after flit 15 of a cell has been sent, the closing
        flit becomes flit 16 of the fragment. The receiver sees a well-framed cell whose flit 16 is
        zero and accepts it.
      - serious
-     - The port side also keeps the flit count of the open cell, cleared only by port_rst_n.
-       After 15 flits it sends one flit with tx_last = 0 and data 0 ahead of the closing flit, so
-       the receiver sees a missing last and drops the fragment.
-     - ``+test=reset_sweep``, whose core resets must cut a transmitted cell after every flit
-       position including 15, with the testbench's link receiver checking framing and data
+     - Fixed in the RTL. The port side also keeps the flit count of the open cell, cleared only
+       by port_rst_n. After 15 flits it sends one flit with tx_last = 0 and data 0 ahead of the
+       closing flit, so the receiver sees a missing last and drops the fragment.
+     - ``+test=reset_sweep``, which cuts a transmitted cell on every port once early and once so
+       that 15 flits have been sent, and expects the flit without last and then the closing
+       flit. The run's log lists the cut lengths it reached.
+   * - 17
+     - The storage of a clock-crossing FIFO is cleared at its write end's reset, while the read
+       end can still read for about one cycle before its own reset is seen. On egress a flit of
+       data 0 without last is sent just before tx_valid falls. On ingress, only when a
+       synchronizer goes metastable, a cleared entry can add one RX_DROP_FRAMING count for a cell
+       cut by the reset.
+     - minor
+     - Open, not fixed. The egress flit is counted by the closing sequence, so the fragment is
+       still dropped as a framing error and the next cell arrives whole. The ingress case needs a
+       metastable synchronizer and costs at most one RX_DROP_FRAMING count for a cell that the
+       reset drops in any case. The interface specification states both.
+     - egress: ``+test=reset_core`` and ``+test=reset_sweep``, whose link receiver counts such a
+       flit in the cut fragment and expects the closing flits that follow from that count.
+       Ingress: not reachable in RTL simulation, which has no metastability, so not checked.
 
 Some cases were checked and needed no change. The aggregate load of 425 Gb/s uses 78% of the
 544 Gb/s of slot capacity. The round trip of each clock-crossing FIFO fits in 8 entries at

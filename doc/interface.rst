@@ -239,7 +239,8 @@ these holds:
 * No ingress buffer. All CELL_BUFFERS ingress buffers hold a complete or filling cell when flit 1
   arrives. An ingress buffer stays allocated until its cell is granted by the top.
 * Invalid route. The route table entry that flit 1 selects has its valid bit clear. Such a cell
-  takes no ingress buffer.
+  holds no ingress buffer. Its flit 1 is written into the free buffer before the route is known,
+  and nothing after it, so the buffer stays free for the next cell.
 
 A dropped cell is counted once, by the first reason in the order framing, no buffer, route
 (RX_DROP_FRAMING, RX_DROP_NO_BUFFER, RX_DROP_ROUTE). For example, a cell with an invalid route that
@@ -258,8 +259,8 @@ Transmit
 Each output sends its cells in the order their writes were granted. Cells from one input to one
 output therefore leave in their arrival order. The 16 flits of a cell leave on 16 consecutive
 port clock cycles with tx_valid = 1 and tx_last = 1 on flit 16. tx_valid is 0 between cells while
-no cell is ready. At full load an output whose queue is never empty sends its cells with no idle
-cycle between them.
+no cell is ready, and tx_data and tx_last are 0 in every cycle with tx_valid = 0. At full load an
+output whose queue is never empty sends its cells with no idle cycle between them.
 
 The only other flit that the tile sends is the closing flit after a core reset (see Resets).
 
@@ -314,9 +315,13 @@ captures what the other drove at the following edge.
      -
 
 cfg_ack rises at the third edge after the edge that captures cfg_req high, and falls at the third
-edge after the edge that captures it low, unless a reset intervenes (see Resets). An access takes
-10 cfg_clk cycles when the host answers at once. The host must not drop cfg_req before cfg_ack has
-risen, nor raise it again before cfg_ack has fallen.
+edge after the edge that captures it low, unless a reset intervenes (see Resets). This holds in
+every phase of cfg_clk against core_clk. Counted from c1, the cfg_sel strobe of the access (t in
+Configuration bus) comes at the third core_clk edge and the core side completes at t+4, the
+seventh edge, or the eighth when a synchronizer resolves late. That is at most 7.53 ns, always
+before c2. After c6 the core side clears its acknowledge at the third core_clk edge (at most
+3.76 ns). An access takes 10 cfg_clk cycles when the host answers at once. The host must not drop
+cfg_req before cfg_ack has risen, nor raise it again before cfg_ack has fallen.
 
 Address map
 ~~~~~~~~~~~
@@ -399,8 +404,9 @@ unused bits read 0, and every offset not listed reads 0 and ignores writes.
      - RO
      - see fields
      - [1:0] ingress buffers holding a complete or filling cell (reset 0), [5:4] full egress buffers
-       (reset 0), [8] port reset seen in the core domain (1 while port_rst_n is asserted, after
-       synchronization)
+       (reset 0), [8] port reset seen in the core domain (1 while the core-side copy of the AND of
+       core_rst_n and port_rst_n is in reset). A read sees it only during a port reset, since an
+       access waits out a core reset.
 
 Every cell read from the store for output o is counted exactly once, in TX_CELLS or in
 TX_DISCARDED of partition o.
@@ -471,9 +477,9 @@ registered its request and one of these holds:
 
 A port granted in one write slot is not eligible in the next write slot. A port is eligible for a
 read slot when its output queue holds at least one readable entry and its credit count is above
-zero. An eligible port is granted within 16 core cycles. The reserved count rises at the grant and
-the readable count (QUEUE_LENGTH) two edges later at the bank write, so a register read can show
-63 when a cell is discarded.
+zero. An eligible port is granted within 16 core cycles. The reserved count includes the writes
+that are granted but not yet in the banks, and QUEUE_LENGTH counts only the readable entries, so a
+register read can show 63 when a cell is discarded.
 
 Outcomes where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -618,12 +624,12 @@ into a flop next to the pin on both sides of the boundary.
      - 32
      - in
      - core_clk
-     - write data
+     - write data. Only [3:0] (a route entry) is registered, and [31:4] are not read.
    * - cfg_rdata
      - 32
      - out
      - core_clk
-     - read data, held until the next access
+     - read data
    * - scan_en, scan_mode
      - 1, 1
      - in
@@ -636,7 +642,8 @@ into a flop next to the pin on both sides of the boundary.
      - chains 0 and 1 of the partition, each crossing the port and core domains
 
 Partition p's rx and tx pins connect to port<p>_rx_* and port<p>_tx_*, scan_in[c] to the tile's
-scan_in[2p+c] and scan_out[c] to scan_out[2p+c].
+scan_in[2p+c] and scan_out[c] to scan_out[2p+c]. Until the flow stitches the chains, scan_in is
+not read in the RTL and scan_out is tied low.
 
 
 Boundary protocols
@@ -723,20 +730,23 @@ Configuration bus
      - top
      - partition
    * - t
-     - cfg_sel of one partition high for one cycle, cfg_write, cfg_addr and cfg_wdata driven
+     - cfg_sel of one partition high for one cycle, cfg_write, cfg_addr and cfg_wdata loaded
      -
    * - t+1
-     - holds cfg_write, cfg_addr, cfg_wdata
+     - holds the fields
      - registers the pins
    * - t+2
-     - holds
+     - holds the fields
      - performs the write, or loads cfg_rdata for a read
    * - t+3
-     - captures cfg_rdata, may release the fields
+     - captures cfg_rdata
      -
 
-cfg_rdata holds its value until the next read and is unchanged by a write. Accesses to a partition
-are at least four cycles apart. Tile registers are read inside the top and do not use this bus.
+At most one cfg_sel is high in any cycle. cfg_write, cfg_addr and cfg_wdata are driven by one set
+of flops shared by all partitions and change only at a strobe, so between accesses every partition
+sees the fields of the last access. cfg_rdata holds its value until the next read and is unchanged
+by a write. Accesses to a partition are at least four cycles apart. Tile registers are read inside
+the top and do not use this bus.
 
 
 Resets
@@ -757,8 +767,10 @@ count from the time it runs.
 
 The domains of a partition are reset as follows:
 
-* port domain: port_rst_n (the framing flags rx_in_cell and tx_cell_open), and the AND of
-  core_rst_n and port_rst_n (the port ends of both FIFOs and the valid bits of the link registers)
+* port domain: port_rst_n (the rx pin registers, the framing flags rx_in_cell and tx_cell_open,
+  and the count of flits sent in the open cell), and the AND of core_rst_n and port_rst_n (the
+  port ends of both FIFOs, the flag that reopens ingress FIFO writes at flit 1, and the tx output
+  registers)
 * core domain: core_rst_n (the assembler, buffers, serializer, route table and counters), and the
   AND of the two resets (the core ends of both FIFOs, the assembler's unfinished cell, the egress
   discard and STATUS[8])
@@ -776,6 +788,16 @@ earliest, which is the latest edge at which its own reset takes effect, and the 
 edge. A pointer therefore never faces a stale partner, and a reset of one domain cannot replay or
 overwrite FIFO entries.
 
+The FIFO storage is cleared with the write end, though, and the read end reads it through a mux
+as held data. Between the write end's reset and the read end's own, the read end can therefore
+take a cleared entry (data 0, last 0), at most one, or two if its reset synchronizer resolves late.
+On egress this shows as a flit with tx_data = 0 and tx_last = 0 just before tx_valid falls. The
+count of flits sent in the open cell includes it, so a fragment cut by a core reset is still
+closed as described under Framing flags across resets. On ingress the faster core end is in reset
+before it can take a cleared entry, unless a synchronizer resolves late, and the entry can then add
+one count to RX_DROP_FRAMING for a cell cut by the reset. Both are open weaknesses of the design,
+listed in the Design review.
+
 The top and each partition synchronize core_rst_n separately, so they can see it one core edge
 apart. Nothing is in flight across the boundary at that point, because a pulse sent by the side
 still running is ignored by the side in reset, and after a reset no request, read or credit exists
@@ -785,8 +807,11 @@ later, when its own release has been seen too.
 
 No transfer is accepted while the logic behind it is in reset:
 
-* rx_* are ignored, and tx_valid is 0, from the first port_clk edge at which the synchronized AND
-  of core_rst_n and port_rst_n is seen until its release is seen.
+* rx_* are ignored while the synchronized AND of core_rst_n and port_rst_n is seen in the port
+  domain. A flit registered at the rx pins at one edge is written into the ingress FIFO at the
+  next edge, and only if the FIFO's port end is out of reset at that edge.
+* tx_valid is 0 from the first port_clk edge at which the synchronized AND is seen until its
+  release is seen.
 * While its end is in reset, the ingress FIFO reads as empty at the core side and the egress FIFO
   reads as full at the core side and as empty at the port side.
 * A partition in core reset holds wr_req, rd_credit and cfg_rdata at 0 and ignores wr_gnt, rd_valid
@@ -798,9 +823,10 @@ No transfer is accepted while the logic behind it is in reset:
 Framing flags across resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-rx_in_cell is set by an rx flit with rx_last = 0 and cleared by one with rx_last = 1. It follows
-the link at all times, also while the ingress FIFO's port end is in reset, and only port_rst_n
-clears it. The FIFO is written only from flit 1 of a cell, so after any reset the partition starts
+rx_in_cell is set by an rx flit with rx_last = 0 and cleared by one with rx_last = 1. The rx pin
+registers and rx_in_cell are reset only by port_rst_n, so they follow the link at all times, also
+while the ingress FIFO's port end is in reset. When that end leaves reset, the FIFO is written
+again only from the first flit 1 in the pin registers, so after any reset the partition starts
 receiving at the first whole cell.
 
 tx_cell_open is set when a flit with tx_last = 0 is sent and cleared when one with tx_last = 1 is
@@ -835,8 +861,9 @@ Each reset alone
      - the top (store allocation, queues, credits, arbiter, tile registers), and in every
        partition the core side (assembler, ingress and egress buffers, serializer, route table,
        counters) and both ends of both FIFOs
-     - rx_in_cell and tx_cell_open, the register port and a pending access, the SRAM contents
-       (unreachable after the reset)
+     - the rx pin registers, rx_in_cell, tx_cell_open and the count of flits sent in the open
+       cell, the register port and a pending access, the SRAM contents (unreachable after the
+       reset)
      - every cell in the store, the buffers and the FIFOs, every cell arriving on rx during the
        reset, the rest of a cell cut on rx (up to its last), and the cell cut on tx (closed by the
        closing flit)
@@ -875,11 +902,13 @@ Register access during each reset
        when it is asserted, waits until the core reset has ended and is then performed exactly
        once. A write takes effect after the reset (so a route entry written this way survives),
        and a read returns the value after the reset (counters 0, FREE_CELLS 256, CREDITS
-       CELL_BUFFERS). cfg_ack rises at the third or fourth cfg_clk edge after the core-side access
-       completes. An access that the core side completed before the reset is seen returns its
-       result normally, and a register it wrote is then cleared by the reset like any other. In the
-       handshake table the core side completes before c2, so a core reset asserted after c2 does
-       not change the access, and one asserted between c1 and c2 may fall on either side.
+       CELL_BUFFERS). cfg_ack rises at the third cfg_clk edge after t+4 of the access that runs
+       after the reset (see Rules), or at the fourth when the first synchronizing flop resolves
+       late. An access that the core side completed before
+       the reset is seen returns its result normally, and a register it wrote is then cleared by
+       the reset like any other. In the handshake table the core side completes before c2, so a
+       core reset asserted after c2 does not change the access, and one asserted between c1 and
+       c2 may fall on either side.
    * - port<p>_rst_n
      - Served normally, since the core side of the partition keeps running. STATUS[8] reads 1.
    * - cfg_rst_n

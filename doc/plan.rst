@@ -94,14 +94,16 @@ e2) and read on odd ones (read e0). It therefore never sees a read and a write i
      - write slot
      - read slot
    * - before e0
-     - partition pin flops hold wr_req and wr_dest, wr_data stable
+     - partition pin flops hold wr_req and wr_dest, wr_data stable. Eligibility is formed from the
+       registered request, destination, full flag and free flag.
      - queue RAM read address settles from the grant logic
    * - e0
-     - grant and write address registered, free-map bit cleared, tail and reserved count advanced
-     - grant registered, queue RAM captures the head of the granted queue, head advanced, credit
-       taken
+     - grant, cell address and destination queue registered
+     - grant registered, queue RAM captures the head of the granted queue, head advanced,
+       reserved and readable counts lowered, credit taken
    * - e1
-     - crossbar output into the bank write-data registers, address register loaded
+     - free-map bit cleared, tail and reserved count advanced, crossbar output into the bank
+       write-data registers, address register loaded
      - queue RAM lane into the bank address register
    * - e2
      - banks write, queue RAM writes the entry, entry counted readable
@@ -113,6 +115,13 @@ e2) and read on odd ones (read e0). It therefore never sees a read and a write i
      -
      - egress buffer captures rd_data
 
+The free-map clear, the tail and the reserved count take effect at write e1 rather than at the
+grant, which keeps their updates out of the write grant cycle. Until the clear, the allocated cell
+is masked out of the lowest-free search. The full flag is registered at the odd edge between two
+write slots and counts the write still pending, so the next write slot sees the exact reserved
+count. The ports see no difference. The message and pipeline models still raise the reserved count
+at the grant, as this table did before the move, and that gap is listed under Protocol models.
+
 A new entry is first granted for reading at e3, after the queue RAM holds it, and its bank read
 comes at e5, after its bank write at e2. A freed cell is written again at e7 at the earliest. The
 grant and the queue RAM read address must settle in one cycle from registered inputs, which is
@@ -122,7 +131,10 @@ number of edges.
 
 A port granted in one write slot is not eligible in the next one, because its request takes three
 edges to fall (partition captures wr_gnt at e1, drops wr_req at e2, top pin flop at e3). A port
-needs a write slot only once in about 20 core cycles, so this costs nothing.
+needs a write slot only once in about 20 core cycles, so this costs nothing. A grant that
+discards a cell for a full queue counts as a grant for this rule and for the round-robin, which
+moves on to the port after the one granted. The round-robin position is updated in the cycle
+after each grant.
 
 
 Credit loop and egress FIFO depth
@@ -399,5 +411,192 @@ yet.
 Protocol models
 ---------------
 
-The findings of the Murphi models of the buffer protocol and of the slot pipeline are recorded in
-this section.
+Two models in the Murphi language check the protocols of the plan exhaustively at small sizes.
+The cell-store model (``model/cell_store.m``) works at the level of messages between the
+partitions and the store, and the slot pipeline model (``model/slot_pipeline.m``) at the level of
+single core_clk edges. Both are checked with rumur on four threads by ``make model``, which runs
+outside CI, takes about four minutes in all and gives each model a 300 s timeout. Idle fields
+(bank data of free cells, empty queue RAM entries, invalid pipeline stages, empty message slots)
+are left undefined, and rumur stops on a read of an undefined value, so such a read counts as a
+data error. A broken copy of each model was seen to fail within a second (see below).
+
+In the cell-store model the ingress sends a write request, and the store answers with a grant, or
+with a discard when the queue is full. On the read side the store grants a read against a
+credit and sends the read data. The egress captures it, returns a credit, and discards cells
+while its output port is in reset. A message that arrives in a state that does not expect it is
+an error, for example a grant with no request open, read data with no free egress buffer, or a
+credit return above CELL_BUFFERS.
+
+In the slot pipeline model one rule firing is one core_clk edge, and each firing chooses the
+partitions' inputs (whether a partition loads a cell and for which output, and whether its egress
+frees a buffer). The model holds both columns of the Slot pipeline table, the exclusion of a port
+from the write slot after its grant, the discard at a reserved count of QUEUE_DEPTH, write slots
+on even and read slots on odd edges, the free bitmap with its registered lowest-free index, the
+reserved and readable counts, head and tail, the wr_req and wr_dest pin flops, the wr_gnt pulse,
+the partition dropping or reloading wr_req at e2, rd_valid from its e2 flop through the partition
+register at e3 to the capture at e4, and rd_credit through its flop and the top's pin flop into
+the credit counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - check
+     - cell store
+     - pipeline
+     - rule
+   * - ownership
+     - yes
+     - yes
+     - every cell is held exactly once (free, being written, in a queue, or being read)
+   * - data and order
+     - yes
+     - yes
+     - a list of expected cells per output, compared as each cell leaves (sent or discarded)
+       or at egress capture
+   * - credits
+     - yes
+     - yes
+     - between 0 and CELL_BUFFERS. The cell-store model also checks that credits are conserved
+       across the store, reads, messages, buffers and returns.
+   * - queue counts
+     - yes
+     - yes
+     - readable <= reserved, reserved - readable = writes in flight (cell store), and
+       tail = head + reserved (pipeline)
+   * - deadlock
+     - yes
+     -
+     - rumur's stuttering check, and an invariant that some protocol rule is enabled while work
+       is pending. The stuttering check is valid because each output port enters reset only once.
+   * - bank write against a granted read
+     -
+     - yes
+     - no bank write to a cell whose read is granted and whose bank read (e2) is not done
+   * - queue RAM
+     -
+     - yes
+     - no read and write at one edge, no read of an entry before its write, no overwrite of an
+       unread entry
+   * - banks
+     -
+     - yes
+     - writes only on even edges, reads only on odd ones
+   * - crossbar
+     -
+     - yes
+     - never samples a partition that holds no cell
+   * - round-robin bound
+     -
+     - yes
+     - an eligible write request is granted in fewer than NUM_PORTS write slots
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 8 8
+
+   * - model
+     - sizes
+     - states
+     - rules fired
+     - time
+     - result
+   * - cell store
+     - 2 ports, 3 cells, queue depth 2, CELL_BUFFERS = 2
+     - 7,987,530
+     - 55,883,824
+     - 121 s
+     - no error
+   * - slot pipeline
+     - 2 ports, 3 cells, queue depth 2, CELL_BUFFERS = 1
+     - 5,899,200
+     - 22,044,832
+     - 114 s
+     - no error
+
+The figures are from ``make model``. Each model leaves things out, and these are not checked by
+either:
+
+* Cell store: the core reset and the register port, the ingress drop reasons, the restart of an
+  unfinished cell on the port side, and more than one reset per output port. rumur's liveness
+  property was not decided, because its second phase did not finish within the five-minute limit,
+  and the work-pending invariant stands in for it.
+* Slot pipeline: a fourth cell (at four cells the run passed 18 million states in 280 s without
+  finishing), CELL_BUFFERS = 2, resets, the eight-port round-robin itself, and the contents of
+  the partition's buffers.
+* Both models raise the reserved count at the grant (e0), as the plan did before the RTL moved
+  the reserved count, the tail and the free-map clear to write e1. The move is not modelled, and
+  only the RTL assertions on the queue counts and the free map check it, in the testbench runs.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Neither model found a fault in the plan. The one counterexample came from the pipeline model's
+own wait-bound counter, which counted a port's request in the write slot right after its grant.
+At that slot the pins still show the old request and the port is not eligible. The trace was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - event
+   * - 0
+     - port 1 loads a cell for output 0
+   * - 2
+     - port 1 granted
+   * - 4
+     - port 1 drops wr_req, port 0 loads a cell for output 1
+   * - 6
+     - port 0 granted
+   * - 8
+     - both ports load cells for output 0. Port 0 is excluded but was counted as waiting.
+   * - 10
+     - port 1 granted. Port 0's count reaches 2 and the check fails.
+
+The counter now skips the slot right after a grant, and the wait bound starts at the first write
+slot in which the pins show a new request.
+
+The two broken copies fail as expected. Without the exclusion from the next write slot (finding 1
+of the Design review), port 1 is granted at edge 2, drops wr_req at 4 and is granted again at 4
+from its stale pin flop, and at edge 5 the crossbar samples a partition that holds no cell. With a
+grant that ignores a full queue, the reserved count exceeds QUEUE_DEPTH.
+
+The plan left some points open, and the models assume these, as does the RTL:
+
+* The reserved and readable counts both drop at read e0, when the head advances.
+* "A free cell exists" is the valid bit of the registered lowest-free index.
+* A discard grant counts as a grant for the rule on successive write slots and for the
+  round-robin, which moves to the port after the one granted.
+* The read round-robin runs over the outputs.
+* The store keeps granting reads to an output in port reset, whose egress discards them and
+  returns the credits.
+* A bank's rd_out changes on every access, so the read register must capture at exactly e3.
+* The wait bound starts at the first write slot in which the pins show a new request.
+
+Each counterexample has a testbench run or an RTL assertion that covers it in the RTL. The
+assertions run in every testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - counterexample
+     - testbench run
+     - RTL assertion
+   * - wait bound: one port sends cells back to back (next cell loaded at e2 with wr_req kept
+       high) while another sends single cells
+     - ``+test=random +seed=1`` (ports with gaps of 0 to 15 flits between cells),
+       ``+test=workload``
+     - ``sms_slot_arbiter``: no eligible port waits through eight write slots
+   * - second grant of a single cell: one port sends one cell and then nothing
+     - ``+test=errors`` and ``+test=random +seed=1``, whose cells are separated by idle cycles,
+       so wr_req falls at e2 after each grant. The scoreboard flags a duplicated or misrouted
+       cell.
+     - ``sms_slot_arbiter``: no port granted in two successive write slots. ``sms_ingress``:
+       wr_gnt only for a pending request.
+   * - full queue: a cell for a queue at QUEUE_DEPTH while cells are free
+     - ``+test=oversubscribe`` (queues of outputs 0 to 3 filled while cells for outputs 4 to 7
+       are still written, then the queues of stopped outputs 4 to 7 filled and their
+       DROP_QUEUE_FULL, QUEUE_LENGTH and FREE_CELLS checked)
+     - ``sms_queue_ctrl``: reserved count never above QUEUE_DEPTH and never raised at it
