@@ -518,17 +518,6 @@ package sms_ref_pkg;
       end
     endfunction
 
-    // A reset of port or of the core is active at at_time, with the synchronizer tail
-    function bit reset_reaches(int port, realtime at_time);
-      foreach (core_resets[k]) begin
-        if (at_time >= core_resets[k].assert_time && at_time <= core_resets[k].release_time + RESET_TAIL_NS) return 1;
-      end
-      foreach (port_resets[port][k]) begin
-        if (at_time >= port_resets[port][k].assert_time && at_time <= port_resets[port][k].release_time + RESET_TAIL_NS) return 1;
-      end
-      return 0;
-    endfunction
-
     // Output side: a cell of 16 flits with last on the 16th arrived at output
     function void tx_cell(int output_port, flit_t flits[FLITS_PER_CELL], realtime at_time);
       int source;
@@ -565,6 +554,9 @@ package sms_ref_pkg;
         fail($sformatf("output %0d: %s left before it was sent", output_port, packet.name()));
       end
       classify(packet);
+      if (packet.cut_count > 0) begin
+        fail($sformatf("output %0d: %s was sent again after a reset cut it on tx", output_port, packet.name()));
+      end
       if (packet.delivered) begin
         fail($sformatf("output %0d: %s duplicated (first at output %0d at %0t)", output_port, packet.name(),
                        packet.delivered_output, packet.delivered_time));
@@ -687,29 +679,6 @@ package sms_ref_pkg;
       return missing;
     endfunction
 
-    // Cells of one output that are still expected there
-    function int pending_for(int output_port);
-      int pending;
-      pending = 0;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        foreach (cells[p][s]) begin
-          sms_cell packet;
-          packet = cells[p][s];
-          if (!packet.started || packet.delivered || packet.fates != 0) continue;
-          if (packet.framing_dropped || !packet.well_formed()) continue;
-          if (packet.outputs[output_port]) pending++;
-        end
-      end
-      return pending;
-    endfunction
-
-    function int pending_total();
-      int pending;
-      pending = 0;
-      for (int o = 0; o < NUM_PORTS; o++) pending += pending_for(o);
-      return pending;
-    endfunction
-
     // Register map: reset value, or the value the model holds, for every address that has one
     // that does not depend on traffic. Returns 0 where the value is traffic-dependent.
     function bit register_value(logic [15:0] address, output logic [31:0] value);
@@ -739,12 +708,6 @@ package sms_ref_pkg;
         return 1;
       end
       return 1;
-    endfunction
-
-    // Bits a write to address keeps (0 for read-only and unmapped addresses)
-    function logic [31:0] writable_bits(logic [15:0] address);
-      if (address[15:13] == 3'd0 && address[9:0] < 10'(ROUTE_ENTRIES)) return 32'h0000_000F;
-      return 32'h0;
     endfunction
 
   endclass

@@ -464,7 +464,6 @@ module sms_tile_tb;
   // Register port
   // The host drives at the falling edge of cfg_clk and samples there, so the tile captures a
   // request at the next rising edge and its acknowledge is seen four samples later.
-  bit cfg_timing_exempt;
   int cfg_accesses;
   realtime core_reset_time;
 
@@ -491,7 +490,7 @@ module sms_tile_tb;
     if (write && route_address(address)) begin
       route_change = model.route_request(int'(address[12:10]), int'(address[5:0]), data[3:0], request_time);
     end
-    exempt = cfg_timing_exempt || core_rst_n !== 1'b1 || $realtime - cfg_release_time < 6 * CFG_PERIOD_NS;
+    exempt = core_rst_n !== 1'b1 || $realtime - cfg_release_time < 6 * CFG_PERIOD_NS;
     done = 1'b0;
     read_data = 32'h0;
     ack_time = 0;
@@ -499,7 +498,7 @@ module sms_tile_tb;
     do begin
       @(negedge cfg_clk);
       edges++;
-      if (core_rst_n !== 1'b1 || cfg_timing_exempt) exempt = 1'b1;
+      if (core_rst_n !== 1'b1) exempt = 1'b1;
       if (cfg_rst_n !== 1'b1) begin
         cfg_req = 1'b0;
         return;
@@ -564,6 +563,16 @@ module sms_tile_tb;
     logic [31:0] data;
     reg_read(address, data);
     if (data !== expected) fail($sformatf("%s at %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  // Read a register whose value the model holds without traffic
+  task automatic reg_check_model(logic [15:0] address, string what);
+    logic [31:0] expected;
+    if (!model.register_value(address, expected)) begin
+      fail($sformatf("%s at %h has no value in the model", what, address));
+      return;
+    end
+    reg_check(address, expected, what);
   endtask
 
   task automatic set_route(int port, int index, int output_port, bit valid = 1'b1);
@@ -1026,10 +1035,10 @@ module sms_tile_tb;
 
     // Route reset values across the address bits
     foreach (walk[k]) begin
-      reg_check(port_address(0, walk[k]), 32'h0, "ROUTE reset value");
-      reg_check(port_address(7, walk[k]), 32'h0, "ROUTE reset value");
+      reg_check_model(port_address(0, walk[k]), "ROUTE reset value");
+      reg_check_model(port_address(7, walk[k]), "ROUTE reset value");
     end
-    for (int p = 1; p < NUM_PORTS - 1; p++) reg_check(port_address(p, 63), 32'h0, "ROUTE reset value");
+    for (int p = 1; p < NUM_PORTS - 1; p++) reg_check_model(port_address(p, 63), "ROUTE reset value");
 
     // Data bits, then one entry per port to check the port decode
     reg_write(port_address(3, 21), 32'hFFFF_FFFF);
@@ -1040,22 +1049,22 @@ module sms_tile_tb;
     reg_check(port_address(3, 21), 32'h0000_000A, "ROUTE");
     for (int p = 0; p < NUM_PORTS; p++) reg_write(port_address(p, walk[p]), {28'h0, 4'(p + 8)});
     for (int p = 0; p < NUM_PORTS; p++) reg_check(port_address(p, walk[p]), {28'h0, 4'(p + 8)}, "ROUTE");
-    reg_check(port_address(2, 63), 32'h0, "ROUTE of another entry");
-    reg_check(port_address(4, 2), 32'h0, "ROUTE of another port");
+    reg_check_model(port_address(2, 63), "ROUTE of another entry");
+    reg_check_model(port_address(4, 2), "ROUTE of another port");
     reg_write(port_address(3, 21), 32'h0);
 
     // Unmapped partition offsets read 0 and ignore writes, also where they alias a route entry
     unmapped = '{16'h0040, 16'h00FF, 16'h0107, 16'h01FF, 16'h0200, 16'h0300, 16'h03FF};
     foreach (unmapped[k]) begin
       reg_write(16'h1400 | unmapped[k], 32'hFFFF_FFFF);
-      reg_check(16'h1400 | unmapped[k], 32'h0, "unmapped partition register");
+      reg_check_model(16'h1400 | unmapped[k], "unmapped partition register");
     end
-    reg_check(port_address(5, 0), 32'h0, "ROUTE[0] after writes to unmapped offsets");
-    reg_check(port_address(5, 63), 32'h0, "ROUTE[63] after writes to unmapped offsets");
+    reg_check_model(port_address(5, 0), "ROUTE[0] after writes to unmapped offsets");
+    reg_check_model(port_address(5, 63), "ROUTE[63] after writes to unmapped offsets");
 
     // Tile registers: read-only ones ignore writes, unmapped ones read 0
     reg_write(tile_address(int'(REG_ID)), 32'h0);
-    reg_check(tile_address(int'(REG_ID)), TILE_ID, "ID after a write");
+    reg_check_model(tile_address(int'(REG_ID)), "ID after a write");
     reg_write(tile_address(int'(REG_FREE_CELLS)), 32'h0);
     reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after a write");
     reg_write(tile_address(int'(REG_QUEUE_LENGTH_BASE) + 3), 32'hFFFF_FFFF);
@@ -1068,7 +1077,7 @@ module sms_tile_tb;
                  16'hE018, 16'hFFFF};
     foreach (unmapped[k]) begin
       reg_write(unmapped[k], 32'hFFFF_FFFF);
-      reg_check(unmapped[k], 32'h0, "unmapped tile register");
+      reg_check_model(unmapped[k], "unmapped tile register");
     end
 
     // Counters ignore writes
@@ -1586,7 +1595,6 @@ module sms_tile_tb;
     cfg_write = 1'b0;
     cfg_addr = 16'h0;
     cfg_wdata = 32'h0;
-    cfg_timing_exempt = 1'b0;
     cfg_release_time = -1000.0;
     core_reset_time = -1000.0;
     cfg_reset_edges = 0;
