@@ -855,6 +855,9 @@ module sms_tile_tb;
     logic [31:0] queue_full_before [NUM_PORTS];
     logic [31:0] discarded_before [NUM_PORTS];
     logic [31:0] sent_before [NUM_PORTS];
+    logic [31:0] no_buffer_before;
+    logic [31:0] framing_before;
+    logic [31:0] route_before;
     int held;
 
     for (int p = 0; p < NUM_PORTS; p++) set_route(p, p % 4, p % 4);
@@ -909,8 +912,29 @@ module sms_tile_tb;
                 "TX_CELLS of a stopped output");
     end
 
+    // With the store full, a cell for a running output waits on the write bus and holds its
+    // ingress buffer, so after CELL_BUFFERS cells every further cell of that input finds no
+    // buffer. No buffer takes priority over an invalid route, and framing over no buffer.
+    reg_read(port_address(0, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before);
+    reg_read(port_address(0, int'(REG_RX_DROP_FRAMING)), framing_before);
+    reg_read(port_address(0, int'(REG_RX_DROP_ROUTE)), route_before);
+    run_links(8'h01);
+    send_cells(0, 0, CELL_BUFFERS);
+    send_cell(0, 0);
+    send_cell(0, 50);
+    send_early_last(0, 0, 5);
+    send_cell(0, 0);
+    wait_rx_drained();
+    #(60.0);
+    reg_check(port_address(0, int'(REG_STATUS)), 32'(CELL_BUFFERS), "STATUS with every ingress buffer waiting");
+    reg_check(port_address(0, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before + 3, "RX_DROP_NO_BUFFER with the store full");
+    reg_check(port_address(0, int'(REG_RX_DROP_FRAMING)), framing_before + 1, "RX_DROP_FRAMING with the store full");
+    reg_check(port_address(0, int'(REG_RX_DROP_ROUTE)), route_before, "RX_DROP_ROUTE with the store full");
+
     // Their resets drain them without a clock, and the clocks then run for the minimum length
     pulse_stopped_port_reset(8'hF0);
+    wait_quiet(60.0);
+    park_links(8'h01);
     for (int o = 4; o < NUM_PORTS; o++) begin
       reg_check(port_address(o, int'(REG_TX_DISCARDED)), discarded_before[o] + QUEUE_DEPTH + CELL_BUFFERS,
                 "TX_DISCARDED of a stopped output after its reset");
