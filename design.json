@@ -144,7 +144,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

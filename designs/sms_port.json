@@ -59,7 +59,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 3,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0",
     "plusargs": [

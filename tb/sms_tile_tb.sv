@@ -29,7 +29,11 @@ module sms_tile_tb;
   real port_phase_ns [NUM_PORTS];
   real core_phase_ns;
   real cfg_phase_ns;
-  bit clocks_ready;
+  bit clocks_ready = 1'b0;
+
+  // Outputs are judged only once the power-up reset has acted, since flops start at random
+  // values in gate-level runs
+  bit outputs_valid = 1'b0;
   bit port_clock_stopped [NUM_PORTS];
 
   // Tile pins
@@ -377,7 +381,7 @@ module sms_tile_tb;
   tx_record_t tx_log [NUM_PORTS][$];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_tx_monitor
-    always @(negedge port_clk[p]) begin
+    always @(negedge port_clk[p]) if (outputs_valid) begin
       realtime edge_time;
       edge_time = $realtime - port_period_ns[p] / 2.0;
 
@@ -607,7 +611,9 @@ module sms_tile_tb;
     for (int p = 0; p < NUM_PORTS; p++) port_rst_n[p] = 1'b0;
     assert_time = $realtime;
     clocks_ready = 1'b1;
-    #(100.0);
+    #(50.0);
+    outputs_valid = 1'b1;
+    #(50.0);
     for (int p = 0; p < NUM_PORTS; p++) port_rst_n[p] = 1'b1;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1249,7 +1255,7 @@ module sms_tile_tb;
     else cfg_reset_edges <= 0;
   end
 
-  always @(negedge cfg_clk) begin
+  always @(negedge cfg_clk) if (outputs_valid) begin
     if (cfg_reset_edges >= RESET_EDGES && cfg_ack !== 1'b0) fail("cfg_ack high during the register port reset");
   end
 
