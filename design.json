@@ -163,6 +163,7 @@
   "spec": "doc/interface.rst",
   "model": "tb/sms_ref_pkg.sv",
   "macros": [
+    "sms_port",
     "fakeram_256x64",
     "fakeregfile_64x64"
   ],
