@@ -214,7 +214,8 @@ endmodule
     sources = [os.path.join(folder, "shift_bench.sv")] + models + netlists
     run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "-Wno-PINMISSING", "--top-module", "shift_bench", "-Mdir",
-         os.path.join(folder, "obj"), "-O1", "--x-assign", "unique", "--x-initial", "unique"] + sources,
+         os.path.join(folder, "obj"), "-O1", "--x-assign", "unique", "--x-initial", "unique",
+         "--output-split", "20000", "--output-split-cfuncs", "2000", "-MAKEFLAGS", "OPT_FAST=-O1"] + sources,
         os.path.join(folder, "verilator.log"))
     run([os.path.join(folder, "obj", "Vshift_bench"), f"+verilator+seed+{arguments.seed}",
          "+verilator+rand+reset+2"], os.path.join(folder, "run.log"))
