@@ -1,0 +1,7 @@
+# Layout picture of a database, run as: QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit picture.tcl
+source flow/common/platform.tcl
+source flow/common/openroad.tcl
+
+read_db $::env(PICTURE_DB)
+save_layout_picture $::env(PICTURE_PNG) 1600
+

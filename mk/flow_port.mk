@@ -1,0 +1,93 @@
+# Port partition sms_port: synthesis to placement, picture, abstracts and the early sign-off run
+
+PORT := sms_port
+PORT_BUILD := $(BUILD)/$(PORT)
+PORT_SETUP := flow/$(PORT)/setup.tcl
+PORT_RTL := $(shell jq -r '.files[]' designs/$(PORT).json)
+PORT_COMMON := flow/common/platform.tcl flow/common/openroad.tcl $(PORT_SETUP)
+PORT_CORNERS := SS TT FF
+PORT_MODES := func shift
+PORT_ABSTRACT := $(PORT_BUILD)/abstract
+PORT_LIBS := $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(PORT_ABSTRACT)/$(PORT)_$(mode)_$(corner).lib))
+
+.PHONY: synth-port floorplan-port place-port picture-port abstract-port early-port count-port clean-port port-force
+synth-port: $(PORT_BUILD)/synth.v
+floorplan-port: $(PORT_BUILD)/floorplan.odb
+place-port: $(PORT_BUILD)/place.odb
+picture-port: $(PORT_BUILD)/place.png
+abstract-port: $(PORT_ABSTRACT)/$(PORT).lef $(PORT_LIBS)
+
+# A stage reruns when the content of its inputs changes, not their dates, since every session
+# lays the checkout anew. Its .inputs file lists the inputs' hashes and the tools' versions, and
+# is rewritten only when that list changes.
+define port_hash_inputs
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+port-force:
+
+# OpenROAD's log leaves out a script's own error, so the whole output is kept
+define port_openroad
+	$(1) openroad -no_init -exit $(2) > $(3) 2>&1 || { grep -v STA-1212 $(3) | tail -20; exit 1; }
+endef
+
+# Synthesis
+$(PORT_BUILD)/synth.inputs: port-force
+	$(call port_hash_inputs,$(PORT_RTL) designs/$(PORT).json flow/common/synth.tcl flow/common/abc_speed.script flow/common/platform.tcl $(PORT_SETUP),yosys -V)
+
+$(PORT_BUILD)/synth.v: $(PORT_BUILD)/synth.inputs
+	TMPDIR=/tmp DESIGN_SETUP=$(PORT_SETUP) yosys -q -c flow/common/synth.tcl -l $(PORT_BUILD)/synth.log
+	@grep -E 'cells$$|Chip area' $(PORT_BUILD)/synth_stat.txt
+
+# Floorplan, grid, pins and scan flops
+$(PORT_BUILD)/floorplan.inputs: $(PORT_BUILD)/synth.v port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/synth.v flow/$(PORT)/floorplan.tcl flow/$(PORT)/pdn.tcl $(wildcard flow/common/scan_swap.tcl) $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/floorplan.odb: $(PORT_BUILD)/floorplan.inputs
+	$(call port_openroad,,flow/$(PORT)/floorplan.tcl,$(PORT_BUILD)/floorplan.log)
+	@grep -E 'FLW-0101|utilization' $(PORT_BUILD)/floorplan.log
+
+# Placement with the scan stitch, and its timing and supply checks
+$(PORT_BUILD)/place.inputs: $(PORT_BUILD)/floorplan.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/floorplan.odb flow/$(PORT)/place.tcl constraints/$(PORT)_func.sdc /opt/signoff/sdc.tcl $(wildcard flow/common/scan_stitch.tcl) $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.inputs
+	$(call port_openroad,,flow/$(PORT)/place.tcl,$(PORT_BUILD)/place.log)
+	@cat $(PORT_BUILD)/place_summary.txt
+
+# Layout picture
+$(PORT_BUILD)/picture.inputs: $(PORT_BUILD)/place.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/common/picture.tcl flow/common/openroad.tcl,openroad -version)
+
+$(PORT_BUILD)/place.png: $(PORT_BUILD)/picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PORT_BUILD)/place.odb PICTURE_PNG=$@ timeout 600 \
+	  openroad -gui -no_init -exit flow/common/picture.tcl > $(PORT_BUILD)/picture.log 2>&1 || { tail -5 $(PORT_BUILD)/picture.log; exit 1; }
+
+# Abstracts: the LEF comes with the slow functional model
+$(PORT_BUILD)/abstract.inputs: $(PORT_BUILD)/place.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/$(PORT)/abstract.tcl constraints/$(PORT)_func.sdc constraints/$(PORT)_shift.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+
+$(PORT_ABSTRACT)/$(PORT)_%.lib: $(PORT_BUILD)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call port_openroad,ABSTRACT_MODE=$(word 1,$(subst _, ,$*)) ABSTRACT_CORNER=$(word 2,$(subst _, ,$*)),flow/$(PORT)/abstract.tcl,$(PORT_ABSTRACT)/$*.log)
+
+$(PORT_ABSTRACT)/$(PORT).lef: $(PORT_ABSTRACT)/$(PORT)_func_SS.lib
+	@test -f $@
+
+# Sign-off's early checks on the placed database
+early-port: $(PORT_BUILD)/place.odb
+	signoff run signoff/$(PORT).toml --early $< -j 4
+
+# First synthesis at two cell buffers, from a copy of the package under build/
+PORT_COUNT := $(BUILD)/$(PORT)_buffers2
+count-port:
+	@mkdir -p $(PORT_COUNT)
+	sed 's/CELL_BUFFERS = [0-9]*;/CELL_BUFFERS = 2;/' rtl/sms_pkg.sv > $(PORT_COUNT)/sms_pkg.sv
+	RTL_FILES="$(PORT_COUNT)/sms_pkg.sv $(filter-out rtl/sms_pkg.sv,$(PORT_RTL))" BUILD_DIR=$(PORT_COUNT) \
+	  TMPDIR=/tmp DESIGN_SETUP=$(PORT_SETUP) yosys -q -c flow/common/synth.tcl -l $(PORT_COUNT)/synth.log
+	@grep -E 'cells$$|Chip area' $(PORT_COUNT)/synth_stat.txt
+
+clean-port:
+	rm -rf $(PORT_BUILD) $(PORT_COUNT)

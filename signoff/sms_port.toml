@@ -1,0 +1,78 @@
+include = "signoff/sms_port.limits.toml"
+design = "designs/sms_port.json"
+
+[files]
+synth = "build/sms_port/synth.v"
+odb = "build/sms_port/final.odb"
+gds = "build/sms_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sms_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sms_port_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# Port budgets of the partition (the architecture's Boundary timing). The bus pins get 40% of
+# the core period inside and the link pins the tile's 783 ps less 60 ps of top wire.
+[[timing.port]]
+name = "*_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.723]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+output_ns = [0.0, 0.723]
+
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+output_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+output_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+output_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5646]
+output_ns = [0.0, 0.5646]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
