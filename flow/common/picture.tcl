@@ -3,5 +3,5 @@ source flow/common/platform.tcl
 source flow/common/openroad.tcl
 
 read_db $::env(PICTURE_DB)
-save_layout_picture $::env(PICTURE_PNG) 1600
+save_layout_picture $::env(PICTURE_PNG) 1000
 
