@@ -63,5 +63,9 @@ the listed endpoints with ``-verbose`` and stops when their number differs from 
 the SDC without scan port delays it listed ``scan_out[0]``, ``scan_out[1]`` and the two chain
 heads' SI pins, and a constraint on a missing port stopped ``read_constraints`` with FLW-0802.
 
-Not run: clock tree, routing, extraction, hold repair, IR drop and the crossings check, whose
-``[[crossing]]`` entries are not written yet.
+The crossings check was run alone on the placed netlist, from a scratch copy of the
+configuration whose database was ``place.odb``. Without entries it listed 1,099 crossings; with
+the ``[[crossing]]`` entries now in the configuration it passed, the entry for ``scan_out`` in
+func being taken on its reason alone.
+
+Not run: clock tree, routing, extraction, hold repair and IR drop.

@@ -76,3 +76,27 @@ output_ns = [0.0, 6.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Clock-domain crossings and asynchronous inputs (the architecture's Ingress, Egress and Resets)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "raw resets, each into its own domain's reset synchronizer and, through their AND, into the crossing reset synchronizers of both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray_reg", "u_egress_fifo.write_gray_reg", "u_egress_fifo.read_gray_reg"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; the ingress read pointer has no reader because the link has no back-pressure"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage_reg", "u_egress_fifo.storage_reg"]
+reason = "FIFO words, held from their write until the synchronized write pointer lets the reader take them"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a chain drives scan_out, which the tile reads only in shift mode"
