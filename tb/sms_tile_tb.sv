@@ -853,7 +853,7 @@ module sms_tile_tb;
   // other outputs wait or are dropped for no buffer. Afterwards the clocks of ports 4 to 7 stop
   // while ports 0 to 3 send to them, which fills their egress buffers and queues and the whole
   // store exactly and discards the rest at the full queues. Their resets then drain them without
-  // a clock.
+  // a clock. Last, every output clock stops in mid-cell while its egress FIFO fills.
   task automatic test_oversubscribe();
     localparam int CELLS = 84;
     localparam int STOPPED_CELLS = 70;
@@ -864,6 +864,7 @@ module sms_tile_tb;
     logic [31:0] no_buffer_before;
     logic [31:0] framing_before;
     logic [31:0] route_before;
+    sms_cell waiting [CELL_BUFFERS];
     int held;
 
     for (int p = 0; p < NUM_PORTS; p++) set_route(p, p % 4, p % 4);
@@ -937,15 +938,93 @@ module sms_tile_tb;
     reg_check(port_address(0, int'(REG_RX_DROP_FRAMING)), framing_before + 1, "RX_DROP_FRAMING with the store full");
     reg_check(port_address(0, int'(REG_RX_DROP_ROUTE)), route_before, "RX_DROP_ROUTE with the store full");
 
+    // A waiting cell keeps its output while later cells are looked up. Input 3 fills its buffers
+    // with cells for output 3, and a cell for output 7 then finds no buffer. Buffers are taken in
+    // ring order from RX_CELLS, so one cell discarded at the full queue of output 7 keeps the
+    // first waiting cell, which is offered at once, out of buffer 0.
+    reg_read(port_address(3, int'(REG_RX_CELLS)), value);
+    reg_read(port_address(3, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before);
+    run_links(8'h09);
+    if (value % CELL_BUFFERS == 0) send_cell(3, 4 + 3);
+    queue_idle(3, 40);
+    foreach (waiting[k]) begin
+      waiting[k] = model.new_cell(3, 3);
+      queue_cell(3, waiting[k]);
+    end
+    send_cell(3, 4 + 3);
+    wait_rx_drained();
+    #(60.0);
+    reg_check(port_address(3, int'(REG_STATUS)), 32'(CELL_BUFFERS), "STATUS of input 3 with every ingress buffer waiting");
+    reg_check(port_address(3, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before + 1,
+              "RX_DROP_NO_BUFFER of input 3 with the store full");
+
     // Their resets drain them without a clock, and the clocks then run for the minimum length
     pulse_stopped_port_reset(8'hF0);
     wait_quiet(60.0);
-    park_links(8'h01);
+    park_links(8'h09);
+    foreach (waiting[k]) begin
+      if (!waiting[k].delivered || waiting[k].delivered_output != 3) begin
+        fail($sformatf("%s waited on the write bus for output 3 and was %s", waiting[k].name(),
+                       waiting[k].delivered ? $sformatf("sent at output %0d", waiting[k].delivered_output) :
+                       "not sent"));
+      end
+    end
     for (int o = 4; o < NUM_PORTS; o++) begin
       reg_check(port_address(o, int'(REG_TX_DISCARDED)), discarded_before[o] + QUEUE_DEPTH + CELL_BUFFERS,
                 "TX_DISCARDED of a stopped output after its reset");
     end
     reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after the stopped outputs drained");
+
+    // Output clocks stopped in mid-cell, half of the outputs at a time
+    stop_outputs_mid_cell(0);
+    stop_outputs_mid_cell(4);
+  endtask
+
+  // Inputs of the other half build a backlog for outputs first to first + 3, whose clocks then
+  // stop for 30 ns after each flit position of a cell while the egress FIFO fills behind them.
+  // Every cell must leave whole at its output.
+  task automatic stop_outputs_mid_cell(int first);
+    localparam int CELLS = 10;
+    sms_cell sent [4][CELLS];
+    int outputs;
+
+    outputs = 8'h0F << first;
+    park_links();
+    run_links(8'hFF & ~outputs);
+    for (int k = 0; k < CELLS; k++) begin
+      for (int o = 0; o < 4; o++) begin
+        int input_port;
+        input_port = (first + o) ^ 4;
+        sent[o][k] = model.new_cell(input_port, (input_port < 4) ? 4 + input_port : input_port % 4);
+        queue_cell(input_port, sent[o][k]);
+      end
+    end
+    #(100.0);
+    run_links(outputs);
+    fork
+      pause_each_flit(first);
+      pause_each_flit(first + 1);
+      pause_each_flit(first + 2);
+      pause_each_flit(first + 3);
+    join
+    wait_quiet(60.0);
+    park_links();
+    foreach (sent[o, k]) begin
+      if (!sent[o][k].delivered || sent[o][k].delivered_output != first + o) begin
+        fail($sformatf("%s for output %0d was %s with output clocks stopped in mid-cell", sent[o][k].name(),
+                       first + o, sent[o][k].delivered ? $sformatf("sent at output %0d", sent[o][k].delivered_output) :
+                       "not sent"));
+      end
+    end
+  endtask
+
+  task automatic pause_each_flit(int port);
+    for (int k = 1; k <= FLITS_PER_CELL; k++) begin
+      wait (tx_count[port] == k % FLITS_PER_CELL);
+      port_clock_stopped[port] = 1'b1;
+      #(30.0);
+      port_clock_stopped[port] = 1'b0;
+    end
   endtask
 
   task automatic pulse_stopped_port_reset(int mask);
