@@ -30,9 +30,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [ord::dbu_to_microns [$site_object getWidth]]
 set row_height [ord::dbu_to_microns [$site_object getHeight]]
-set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
-set rows [expr {int(ceil($cell_area / $utilization / $core_width / $row_height))}]
+# Width twice the height, both on the site grid
+set core_area [expr {$cell_area / $utilization}]
+set rows [expr {int(round(sqrt($core_area / $aspect_ratio) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 utl::info FLW 101 "cell area [format %.1f $cell_area] um2: core [format %.3f $core_width] x\
   [format %.3f $core_height] um in $rows rows, die $die_width x [format %.3f $die_height] um"

@@ -19,7 +19,7 @@ set synth_period_ps 941
 set synth_load_ff 5
 
 # Floorplan
-set die_width 120.0
+set aspect_ratio 2.0
 set utilization 0.52
 set core_margin 1.08
 set tap_distance 25
