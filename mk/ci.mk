@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing (make test)
 
-CI_TARGETS := signoff-lock signoff-function place-port early-port synth-tile early-tile check-floorplan check-floorplan-selftest
+CI_TARGETS := signoff-lock signoff-function place-port early-port check-floorplan-port check-floorplan-selftest synth-tile early-tile
 
 .PHONY: test
 test:
@@ -12,4 +12,4 @@ signoff-lock:
 
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/sms_tile.toml --only lock,design,bench --out build/signoff/sms_tile.function
+	signoff run signoff/sms_tile.toml --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/sms_tile.function
