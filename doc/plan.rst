@@ -163,9 +163,9 @@ writes flit 16 of a cell into the egress FIFO and sets the rd_credit flop.
    * - read grant to egress capture (e0 to e4)
      - 4 core
      - 3.76 ns
-   * - first FIFO write
-     - 1 core
-     - 0.94 ns
+   * - flit register, first FIFO write
+     - 2 core
+     - 1.88 ns
    * - FIFO write pointer into port_clk and the first tx flop
      - 3 port
      - 3.61 ns
@@ -174,15 +174,15 @@ writes flit 16 of a cell into the egress FIFO and sets the rd_credit flop.
      - 2.82 ns
    * - loop
      -
-     - 28.08 ns
+     - 29.02 ns
 
 The last row counts the serializer's own wait. In steady state the FIFO is full, so flit 16 of a
 cell enters only when the port pops the flit DEPTH places before it, and the core sees that pop
 three core cycles later. At that moment the port still holds the DEPTH flits in the FIFO, the
 CELL_BUFFERS - 1 cells in its other buffers, and the flit in its tx register, which is
 16 (CELL_BUFFERS - 1) + DEPTH + 1 flits at 1.2047 ns each. The other buffers are full by the time
-the serializer reaches them if one buffer's turnaround (the 23-cycle loop to the first write plus
-15 cycles to write the rest of the cell, 38 cycles or 35.76 ns) fits in CELL_BUFFERS cell times
+the serializer reaches them if one buffer's turnaround (the 24-cycle loop to the first write plus
+15 cycles to write the rest of the cell, 39 cycles or 36.70 ns) fits in CELL_BUFFERS cell times
 of 19.28 ns.
 
 .. list-table::
@@ -198,24 +198,24 @@ of 19.28 ns.
    * - 3, 8
      - 41 flits
      - 49.39 ns
-     - 28.08 ns
-     - 21.31 ns (22 cycles)
-     - 22.07 ns
+     - 29.02 ns
+     - 20.37 ns (21 cycles)
+     - 21.13 ns
    * - 2, 16
      - 33 flits
      - 39.76 ns
-     - 28.08 ns
-     - 11.68 ns (12 cycles)
-     - 2.79 ns
+     - 29.02 ns
+     - 10.73 ns (11 cycles)
+     - 1.85 ns
    * - 2, 8 (not used)
      - 25 flits
      - 30.12 ns
-     - 28.08 ns
-     - 2.04 ns (2 cycles)
-     - 2.79 ns
+     - 29.02 ns
+     - 1.10 ns (1 cycle)
+     - 1.85 ns
 
 Both configurations in use cover the loop with room, so EGRESS_FIFO_DEPTH is 8 at three buffers
-and 16 at two. At two buffers the turnaround slack of 2.8 ns is small, because one buffer must be
+and 16 at two. At two buffers the turnaround slack of 1.9 ns is small, because one buffer must be
 refilled and written out within two cell times. The ingress FIFO needs no such count, since the
 assembler reads a flit every core cycle and its 8 entries cover the pointer round trip at
 +100 ppm. The workload run checks for gaps between cells at full load.

@@ -1,7 +1,8 @@
 // Egress buffers and serializer. The rd_valid pin register opens the clock gates of the buffer that
 // the fill pointer names, so that buffer captures rd_data at the next edge. The oldest full buffer
-// is sent flit by flit into the egress FIFO and freed with an rd_credit pulse once its 16th flit is
-// in. While the port side is in reset the FIFO is held too, and full buffers are discarded instead.
+// is read flit by flit into a flit register, which writes the egress FIFO one cycle later, and the
+// buffer is freed with an rd_credit pulse once its 16th flit is in the FIFO. While the port side is
+// in reset the FIFO is held too, a flit in the register is dropped, and full buffers are discarded.
 module sms_egress
   import sms_pkg::*;
 (
@@ -26,10 +27,15 @@ module sms_egress
   logic capture;
   logic [BUFFER_INDEX_BITS-1:0] fill_pointer;
   logic [BUFFER_INDEX_BITS-1:0] drain_pointer;
+  logic [BUFFER_INDEX_BITS-1:0] drain_step;
+  logic [BUFFER_INDEX_BITS-1:0] read_pointer;
   logic [CELL_BUFFERS-1:0] buffer_full;
   logic [FLIT_INDEX_BITS-1:0] flit_index;
-  logic drain_ready;
-  logic last_flit;
+  logic load;
+  logic load_last;
+  logic flit_valid;
+  logic flit_last;
+  logic [FLIT_BITS-1:0] flit_data;
   logic free;
   logic [FLIT_BITS-1:0] buffer_word [CELL_BUFFERS][FLITS_PER_CELL];
 
@@ -71,23 +77,50 @@ module sms_egress
     end
   end
 
-  // Serializer
-  assign drain_ready = buffer_full[drain_pointer];
-  assign last_flit = flit_index == LAST_FLIT;
-  assign fifo_write = drain_ready && !fifo_full;
-  assign fifo_data = {last_flit, buffer_word[drain_pointer][flit_index]};
-  assign cell_sent = fifo_write && last_flit;
-  assign cell_discarded = !crossing_reset_n && drain_ready;
-  assign free = cell_sent || cell_discarded;
+  // Serializer read side
+  assign load_last = flit_index == LAST_FLIT;
+  assign load = buffer_full[read_pointer] && (!flit_valid || fifo_write);
 
-  // A discard also drops a cell that was partly sent, and the next cell starts again from flit 0.
+  // The read pointer moves to the next buffer as soon as the 16th flit is loaded, one cycle ahead of
+  // the drain pointer. A discard has to pull it back onto the drain pointer, because the buffer
+  // whose last flit was dropped from the flit register is still full and is discarded first.
   always_ff @(posedge core_clk) begin
-    if (!core_reset_n || !crossing_reset_n) begin
+    if (!core_reset_n) begin
+      read_pointer <= '0;
       flit_index <= '0;
-    end else if (fifo_write) begin
+    end else if (!crossing_reset_n) begin
+      read_pointer <= cell_discarded ? drain_step : drain_pointer;
+      flit_index <= '0;
+    end else if (load) begin
+      if (load_last) begin
+        read_pointer <= (read_pointer == BUFFER_INDEX_BITS'(CELL_BUFFERS - 1)) ? '0 : read_pointer + 1'b1;
+      end
       flit_index <= flit_index + 1'b1;
     end
   end
+
+  // Flit register
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n || !crossing_reset_n) begin
+      flit_valid <= 1'b0;
+      flit_last <= 1'b0;
+      flit_data <= '0;
+    end else if (load) begin
+      flit_valid <= 1'b1;
+      flit_last <= load_last;
+      flit_data <= buffer_word[read_pointer][flit_index];
+    end else if (fifo_write) begin
+      flit_valid <= 1'b0;
+    end
+  end
+
+  // FIFO write and buffer release
+  assign fifo_write = flit_valid && !fifo_full;
+  assign fifo_data = {flit_last, flit_data};
+  assign cell_sent = fifo_write && flit_last;
+  assign cell_discarded = !crossing_reset_n && buffer_full[drain_pointer];
+  assign free = cell_sent || cell_discarded;
+  assign drain_step = (drain_pointer == BUFFER_INDEX_BITS'(CELL_BUFFERS - 1)) ? '0 : drain_pointer + 1'b1;
 
   // Buffer ring
   always_ff @(posedge core_clk) begin
@@ -100,7 +133,7 @@ module sms_egress
         fill_pointer <= (fill_pointer == BUFFER_INDEX_BITS'(CELL_BUFFERS - 1)) ? '0 : fill_pointer + 1'b1;
       end
       if (free) begin
-        drain_pointer <= (drain_pointer == BUFFER_INDEX_BITS'(CELL_BUFFERS - 1)) ? '0 : drain_pointer + 1'b1;
+        drain_pointer <= drain_step;
       end
       rd_credit <= free;
     end
@@ -173,5 +206,26 @@ module sms_egress
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     credit_balance >= 0)
     else $error("sms_egress: more credits returned than buffers filled");
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    cell_sent |=> rd_credit)
+    else $error("sms_egress: no rd_credit after the 16th flit entered the FIFO");
+
+  // Flit register against the buffer ring
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    read_pointer == ((flit_valid && flit_last) ? drain_step : drain_pointer))
+    else $error("sms_egress: read pointer out of step with the drain pointer");
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    flit_valid |-> buffer_full[drain_pointer])
+    else $error("sms_egress: flit held for a buffer already freed");
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !crossing_reset_n |=> !flit_valid)
+    else $error("sms_egress: flit register kept through a port-side reset");
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    !crossing_reset_n |-> !fifo_write)
+    else $error("sms_egress: FIFO written during a port-side reset");
 
 endmodule
