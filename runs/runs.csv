@@ -2,3 +2,4 @@ run,level,stage,commit,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cell
 port_synth_1,sms_port,synth,e58d278,183.9,0,,,,4324.2,26170,runs/port_synth_1.rst
 port_place_1,sms_port,place,e58d278,20.6,0,-6.4,,,4929,24567,runs/port_place_1.rst
 port_place_2,sms_port,place,bb53b9d,-44.5,-1363.1,2.4,,,4938,24661,runs/port_place_2.rst
+port_place_3,sms_port,place,d4a281c,-3.9,-3.9,4.0,,,4880,23653,runs/port_place_3.rst
