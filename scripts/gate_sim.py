@@ -211,11 +211,20 @@ endmodule
     with open(os.path.join(folder, "shift_bench.sv"), "w") as stream:
         stream.write(bench)
 
-    sources = [os.path.join(folder, "shift_bench.sv")] + models + netlists
-    run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    # A partition placed eight times is compiled once rather than inlined into each copy, which
+    # ran the C++ compiler out of memory at the tile
+    modules = set()
+    for extra in arguments.extra:
+        with open(extra) as stream:
+            modules.update(re.findall(r"^\s*module\s+(\w+)", stream.read(), re.M))
+    config = os.path.join(folder, "shift.vlt")
+    with open(config, "w") as stream:
+        stream.write("`verilator_config\n" + "".join(f'no_inline -module "{m}"\n' for m in sorted(modules)))
+    sources = [config, os.path.join(folder, "shift_bench.sv")] + models + netlists
+    run(["verilator", "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
          "-Wno-MULTIDRIVEN", "-Wno-PINMISSING", "--top-module", "shift_bench", "-Mdir",
          os.path.join(folder, "obj"), "-O1", "--x-assign", "unique", "--x-initial", "unique",
-         "--output-split", "20000", "--output-split-cfuncs", "2000", "-MAKEFLAGS", "OPT_FAST=-O1"] + sources,
+         "--output-split", "20000", "--output-split-cfuncs", "2000", "--output-groups", "0", "-MAKEFLAGS", "OPT_FAST=-O1"] + sources,
         os.path.join(folder, "verilator.log"))
     run([os.path.join(folder, "obj", "Vshift_bench"), f"+verilator+seed+{arguments.seed}",
          "+verilator+rand+reset+2"], os.path.join(folder, "run.log"))
