@@ -100,3 +100,16 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the last flop of a chain drives scan_out, which the tile reads only in shift mode"
+
+# Scan lockup latches between the port and core parts of each chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch at each change of clock domain in a scan chain, open while its launching clock is low"
+
+# Only the route entry's four bits of the configuration write data are used, and the chains'
+# inputs are read by the stitched scan flops only after layout
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata"]
+reason = "a partition register is at most four bits wide (route entry: valid and output port), so cfg_wdata[31:4] are not read"
