@@ -11,9 +11,12 @@ PORT_ABSTRACT := $(PORT_BUILD)/abstract
 PORT_LIBS := $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(PORT_ABSTRACT)/$(PORT)_$(mode)_$(corner).lib))
 
 .PHONY: synth-port floorplan-port place-port picture-port abstract-port early-port count-port clean-port port-force
+.PHONY: cts-port grt-port
 synth-port: $(PORT_BUILD)/synth.v
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/place.odb
+cts-port: $(PORT_BUILD)/clock.odb
+grt-port: $(PORT_BUILD)/global_route.odb
 picture-port: $(PORT_BUILD)/place.png
 abstract-port: $(PORT_ABSTRACT)/$(PORT).lef $(PORT_LIBS)
 
@@ -56,6 +59,23 @@ $(PORT_BUILD)/place.inputs: $(PORT_BUILD)/floorplan.odb port-force
 $(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.inputs
 	$(call port_openroad,,flow/$(PORT)/place.tcl,$(PORT_BUILD)/place.log)
 	@cat $(PORT_BUILD)/place_summary.txt
+
+# Clock trees, with timing repair against them
+$(PORT_BUILD)/clock.inputs: $(PORT_BUILD)/place.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/$(PORT)/clock.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/clock.odb: $(PORT_BUILD)/clock.inputs
+	$(call port_openroad,,flow/$(PORT)/clock.tcl,$(PORT_BUILD)/clock.log)
+	@cat $(PORT_BUILD)/clock_summary.txt $(PORT_BUILD)/clock_trees.txt $(PORT_BUILD)/clock_hold.txt
+
+# Global route, with repair against its parasitics
+$(PORT_BUILD)/global_route.inputs: $(PORT_BUILD)/clock.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/clock.odb flow/$(PORT)/global_route.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/global_route.odb: $(PORT_BUILD)/global_route.inputs
+	$(call port_openroad,,flow/$(PORT)/global_route.tcl,$(PORT_BUILD)/global_route.log)
+	@grep -h overflow $(PORT_BUILD)/global_route.log | tail -1
+	@cat $(PORT_BUILD)/global_route_summary.txt $(PORT_BUILD)/global_route_trees.txt $(PORT_BUILD)/global_route_hold.txt
 
 # Layout picture
 $(PORT_BUILD)/picture.inputs: $(PORT_BUILD)/place.odb port-force
