@@ -3,3 +3,5 @@ port_synth_1,sms_port,synth,e58d278,183.9,0,,,,4324.2,26170,runs/port_synth_1.rs
 port_place_1,sms_port,place,e58d278,20.6,0,-6.4,,,4929,24567,runs/port_place_1.rst
 port_place_2,sms_port,place,bb53b9d,-44.5,-1363.1,2.4,,,4938,24661,runs/port_place_2.rst
 port_place_3,sms_port,place,d4a281c,-3.9,-3.9,4.0,,,4880,23653,runs/port_place_3.rst
+port_clock_1,sms_port,cts,c0795d0,17.7,0,5.7,,,5359.2,27452,runs/port_clock_1.rst
+port_clock_1,sms_port,global_route,c0795d0,7.5,0,3.7,0,,5398.0,27985,runs/port_clock_1.rst
