@@ -1,0 +1,94 @@
+# sms_tile, functional mode (ps, fF)
+
+# Core clock
+create_clock -name core_clk -period 941 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Port clocks, 830.08 MHz at +100 ppm
+for {set port 0} {$port < 8} {incr port} {
+  create_clock -name port${port}_clk -period 1204.5 [get_ports port${port}_clk]
+}
+set_clock_uncertainty -setup 36 [get_clocks port*_clk]
+set_clock_uncertainty -hold 8 [get_clocks port*_clk]
+
+# Register port clock
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 300 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# Scan mode off: the tile's clock muxes pass core_clk, the port clocks and cfg_clk, and the
+# reset synchronizers drive their outputs.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan enable off: scan flops capture their functional input and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# The scan inputs are held low outside test, so the chains' first flops see a constant SI.
+set_case_analysis 0 [get_ports scan_in*]
+
+# Outside drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so their arcs take 10% each way in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# Link interfaces, 783 ps each way outside the tile
+for {set port 0} {$port < 8} {incr port} {
+  set outside [at_mean_arrival port${port}_clk]
+  set rx [get_ports port${port}_rx_*]
+  set tx [get_ports port${port}_tx_*]
+  set_input_delay {*}$outside -max 783 $rx
+  set_input_delay {*}$outside -min 0 $rx
+  set_output_delay {*}$outside -max 783 $tx
+  set_output_delay {*}$outside -min 0 $tx
+}
+
+# Register port
+set outside [at_mean_arrival cfg_clk]
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max 4000 $cfg_inputs
+set_input_delay {*}$outside -min 0 $cfg_inputs
+set_output_delay {*}$outside -max 4000 $cfg_outputs
+set_output_delay {*}$outside -min 0 $cfg_outputs
+
+# Scan outputs. Nobody reads them outside test, but the chains' last flops still toggle them, so
+# they are held to a core period with 100 ps left for the outside.
+set outside [at_mean_arrival core_clk]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# A partition chain that ends in its port domain reaches its scan output from another clock. One
+# core period bounds it, as it does the other crossings.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks port*_clk] -to [get_ports scan_out*]
+# Hold does not apply across that crossing either.
+set_false_path -hold -from [get_clocks port*_clk] -to [get_ports scan_out*]
+
+# Clock crossings between cfg_clk and core_clk. The request and acknowledge pass two-flop
+# synchronizers, and the address, write data and read data are held until the synchronized
+# handshake has been seen, at least two destination edges later. One core period bounds the
+# skew between the handshake bit and the data it qualifies, so that the data is stable one core
+# cycle before it can be captured.
+set_max_delay -ignore_clock_latency 941 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 941 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# Hold does not apply across the crossings: the synchronizers sample asynchronously.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+
+# Asynchronous resets. Each enters a two-flop reset synchronizer in every domain that it clears,
+# at the tile and inside the partitions. One core period, the fastest clock that samples any of
+# them, keeps every synchronizer of a reset within one cycle of the others, which the minimum
+# assertion lengths of the specification assume.
+set resets [get_ports {core_rst_n port*_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 941 -from $resets
+# Reset synchronizers sample asynchronously, so no hold check applies.
+set_false_path -hold -from $resets

@@ -1,0 +1,53 @@
+# sms_tile, scan shift mode (ps, fF)
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Scan mode on: the tile's clock muxes hand the core tree, every port clock and cfg_clk to
+# scan_clk, and the reset synchronizers hold their outputs released.
+set_case_analysis 1 [get_ports scan_mode]
+# Scan enable on: every scan flop takes its SI pin and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# Outside drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only, so their arcs take 10% each way in place of 5%.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# Scan ports
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Functional ports. Every register behind them shifts on scan_clk now, and the tester drives and
+# samples them on that clock with the scan ports' budget.
+set functional_inputs [get_ports {port*_rx_* cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set functional_outputs [get_ports {port*_tx_* cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$outside -max 4000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 4000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs
+
+# Asynchronous resets. The synchronizers' outputs are forced released in scan mode, but their
+# first stages still sample the raw resets on scan_clk. One core period bounds them as in the
+# functional mode.
+set resets [get_ports {core_rst_n port*_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency 941 -from $resets
+# Reset synchronizers sample asynchronously, so no hold check applies.
+set_false_path -hold -from $resets

@@ -1,0 +1,191 @@
+# sms_tile floorplan: partitions, banks, queue RAM, pins, rows and keep-outs
+source flow/sms_tile/stage.tcl
+
+read_physical_views
+read_timing_views SS
+read_verilog $build_dir/synth.v
+link_design $top
+read_constraints constraints/sms_tile_func.sdc
+
+# Die and rows. The partition origins step by a multiple of 0.144 um, the common pitch of M3 and
+# M5, so that every copy has its pins on the tile's tracks; the gaps come out 8.016 um. The north
+# row's origin sits on a multiple of 0.192 um, the common pitch of M4 and M6, for the same
+# reason. Rows cover the central strip only: the gaps between partitions carry nothing but
+# clock entries.
+set pin_grid 0.144
+set column_pitch [expr {$pin_grid * ceil(($port_width + $port_gap) / $pin_grid - 1e-6)}]
+set tile_width [expr {3 * $column_pitch + $port_width}]
+set row_grid 0.192
+set tile_height [expr {$port_height + $row_grid * ceil(($port_height + $strip_height) / $row_grid - 1e-6)}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $tile_width $tile_height] \
+  -core_area [list 0 $port_height $tile_width [expr {$tile_height - $port_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc instances_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# By the first number in each name (u_port3, g_bank[3].u_ram)
+proc by_index {insts} {
+  set found {}
+  foreach inst $insts {
+    if {![regexp {(\d+)} [$inst getName] -> index]} {
+      utl::error FLW 810 "no index in the name of [$inst getName]"
+    }
+    dict set found [scan $index %d] $inst
+  }
+  return $found
+}
+
+# Lower-left corner in um, after the orientation
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+}
+
+# Partitions
+set partitions [by_index [instances_of sms_port]]
+if {[dict size $partitions] != 8} {
+  utl::error FLW 811 "[dict size $partitions] sms_port instances, 8 expected"
+}
+dict for {index inst} $partitions {
+  set x [expr {($index % 4) * $column_pitch}]
+  if {$index < 4} {
+    place_fixed $inst $x [expr {$tile_height - $port_height}] R0
+  } else {
+    place_fixed $inst $x 0 MX
+  }
+}
+
+# Banks, in one row across the middle of the strip. Each half is a run of eight banks, a channel
+# and a bank each, anchored so that banks 4 and 12 start at the west edges of columns 1 and 3;
+# then bank b lies under column b/4.
+set banks [by_index [instances_of fakeram_256x64]]
+if {[dict size $banks] != 16} {
+  utl::error FLW 812 "[dict size $banks] fakeram_256x64 instances, 16 expected"
+}
+set bank_master [[lindex [dict values $banks] 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set bank_pitch [expr {$bank_width + $bank_channel}]
+set strip_middle [expr {$tile_height / 2}]
+set m4_pitch 0.048
+set bank_y [expr {$m4_pitch * round(($strip_middle - $bank_height / 2) / $m4_pitch)}]
+dict for {index inst} $banks {
+  set anchor [expr {(2 * ($index / 8) + 1) * $column_pitch}]
+  place_fixed $inst [expr {$anchor + ($index % 8 - 4) * $bank_pitch}] $bank_y R0
+}
+
+# Queue RAM, in the middle of the gap between bank groups 1 and 2
+set queue_rams [instances_of fakeregfile_64x64]
+if {[llength $queue_rams] != 1} {
+  utl::error FLW 813 "[llength $queue_rams] fakeregfile_64x64 instances, 1 expected"
+}
+set queue_ram [lindex $queue_rams 0]
+set ram_master [$queue_ram getMaster]
+set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
+set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
+set centre_west [expr {$column_pitch + 3 * $bank_pitch + $bank_width}]
+set centre_east [expr {3 * $column_pitch - 4 * $bank_pitch - $bank_channel}]
+place_fixed $queue_ram [expr {($centre_west + $centre_east - $ram_width) / 2}] \
+  [expr {$m4_pitch * round(($strip_middle - $ram_height / 2) / $m4_pitch)}] R0
+
+# Link pins. A port that joins one partition pin and nothing else, where that pin lies on the die
+# edge, is placed on it: the partition is flush with the tile edge there, so the shapes meet.
+set die [$block getDieArea]
+set placed {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {[[[$iterm getInst] getMaster] getName] ne "sms_port"} continue
+  set box [$iterm getBBox]
+  if {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin] &&
+      [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]} continue
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+  lappend placed [$bterm getName]
+}
+
+# Clock pins enter through the gaps between partitions: core_clk and core_rst_n in the middle
+# of the north edge, each port clock in the gap nearest its partition's port_clk pin, on the
+# partition's own edge
+set gap_pins [dict create north,1 {core_clk core_rst_n}]
+dict for {index inst} $partitions {
+  set box [[$inst findITerm port_clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set gap [expr {max(0, min(2, round($x / $column_pitch) - 1))}]
+  dict lappend gap_pins [expr {$index < 4 ? "north" : "south"}],$gap port${index}_clk
+}
+set pin_spacing 0.96
+dict for {key names} $gap_pins {
+  lassign [split $key ,] edge gap
+  set centre [expr {($gap + 1) * $column_pitch - $port_gap / 2}]
+  set y [expr {$edge eq "north" ? $tile_height - 0.1 : 0.1}]
+  set x [expr {$centre - ([llength $names] - 1) * $pin_spacing / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.2}
+    lappend placed $name
+    set x [expr {$x + $pin_spacing}]
+  }
+}
+
+# Register port and the remaining scan pins along the strip's west edge, north to south
+set west_pins {}
+foreach pattern {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata*
+                 scan_clk scan_mode scan_en scan_in* scan_out*} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    if {[get_name $port] ni $placed} {
+      lappend names [get_name $port]
+    }
+  }
+  lappend west_pins {*}[lsort -dictionary $names]
+}
+place_pin_row [lreverse $west_pins] left M4 [expr {$port_height + 2}] [expr {$tile_height - $port_height - 2}]
+lappend placed {*}$west_pins
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $placed} {
+    utl::error FLW 814 "no place for pin [$bterm getName]"
+  }
+}
+
+# Rows are cut 1 um around every macro
+set macro_halo 1.0
+tapcell -distance 25 -tapcell_master [tap_cell [lindex $vt_list 0]] \
+  -endcap_master [tap_cell [lindex $vt_list 0]] \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Soft blockages keep global placement out of the mouths of the bank channels, where the
+# crossbar's last stage and the read registers meet the bands
+set mouth_depth 4.0
+dict for {index inst} $banks {
+  set x1 [expr {double([[$inst getBBox] xMin]) / $dbu}]
+  set x0 [expr {$x1 - $bank_channel}]
+  set top [expr {$bank_y + $bank_height}]
+  create_blockage -soft -region [list $x0 $top $x1 [expr {$top + $mouth_depth}]]
+  create_blockage -soft -region [list $x0 [expr {$bank_y - $mouth_depth}] $x1 $bank_y]
+}
+
+# Scan flops in place of the functional ones, while only macros are placed
+set ::scan_report_dir $build_dir
+source flow/common/scan_swap.tcl
+global_connect
+
+check_macros
+write_db $build_dir/floorplan.odb
