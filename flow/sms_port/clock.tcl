@@ -1,4 +1,4 @@
-# sms_port clock trees, timing repair against the built trees, and legalization
+# sms_port clock trees, functional timing repair against the built trees, and legalization
 source flow/sms_port/stage.tcl
 
 read_stage_db $build_dir/place.odb [list $slow_corner $fast_corner]
@@ -59,4 +59,4 @@ if {[llength $failures] > 0} {
   }
   utl::error FLW 302 "the clock stage failed its checks; the database is in $build_dir/clock_failed.odb"
 }
-write_db $build_dir/clock.odb
+write_db $build_dir/clock_func.odb

@@ -44,8 +44,12 @@ proc global_route_step {name args} {
   }
 }
 
-# Route
-set_global_routing_layer_adjustment $signal_layers 0.25
+# Route. The first detailed route spent 37 minutes in its first pass, most of its markers on M2
+# and M3 while M5 and M6 were nearly empty, so the lower layers are derated harder.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5-M6 0.15
 global_route_step first -allow_congestion -verbose -congestion_report_file $build_dir/congestion_first.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_first $build_dir $slow_corner $fast_corner
@@ -60,7 +64,7 @@ global_route_step repair_design -end_incremental -allow_congestion -verbose \
 # Setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 4 -verbose
+repair_timing -hold -hold_margin 6 -verbose
 global_route -start_incremental
 detailed_placement
 global_route_step repair_timing -end_incremental -allow_congestion -verbose \
