@@ -89,7 +89,8 @@ run records.
      - serious
      - The value is 2 or 3, chosen by the count of the first synthesis. No logic is added to
        reach a size.
-     - first synthesis count at 2 and at 3 in its run record, ``+test=workload`` at the value kept
+     - first synthesis count at 2 and at 3 (run port_synth_1, 3 kept), ``+test=workload`` at the
+       value kept
    * - 9
      - A write crossbar of a 2:1 and a 4:1 stage puts about 3,280 wires through the centre cut of
        the strip against about 3,410 M4 and M6 tracks (96%), and the overflow adds about 95 ps on
@@ -97,7 +98,10 @@ run records.
      - serious
      - Three 2:1 stages (north or south, column pair, tile half), so no vertical cut carries more
        than 1,024 write bits and about 2,300 wires cross the centre.
-     - first tile placement, global-route congestion report, with the layout picture
+     - Open. The first global route of the first tile placement ended after five rip-up rounds
+       with 108,867 overflow (M4 58,512, M2 25,550, M6 22,209, M3 1,472, M5 949, M7 175), so the
+       congestion is real at the 150 um strip. That run is not yet in a run record. The finding
+       stays open until the tile is re-planned and its global route is recorded.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

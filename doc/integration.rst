@@ -97,19 +97,28 @@ Pins
 
    * - pins
      - side
-   * - link 0 to 3 (rx, tx), port0_clk to port3_clk, port0_rst_n to port3_rst_n
-     - north edge, above partitions ``u_port0`` to ``u_port3`` from west to east
-   * - link 4 to 7, port4_clk to port7_clk, port4_rst_n to port7_rst_n
-     - south edge, below ``u_port4`` to ``u_port7`` from west to east
-   * - core_clk
-     - middle of the north edge, in the channel between ``u_port1`` and ``u_port2``
-   * - core_rst_n, cfg_*, scan_*
+   * - link 0 to 3 (rx, tx), port0_rst_n to port3_rst_n
+     - north edge, on the pins of partitions ``u_port0`` to ``u_port3`` from west to east
+   * - link 4 to 7, port4_rst_n to port7_rst_n
+     - south edge, on the pins of ``u_port4`` to ``u_port7`` from west to east
+   * - port0_clk to port3_clk
+     - north edge, in the gaps between the partitions (port0_clk and port1_clk between
+       ``u_port0`` and ``u_port1``, port2_clk between ``u_port1`` and ``u_port2``, port3_clk
+       between ``u_port2`` and ``u_port3``)
+   * - port4_clk to port7_clk
+     - south edge, in the gaps of the south row in the same order
+   * - core_clk, core_rst_n
+     - middle of the north edge, in the gap between ``u_port1`` and ``u_port2``
+   * - cfg_*, scan_*
      - west edge
    * - VDD, VSS
      - M7 straps over the whole tile
 
-Each port clock enters beside its own link pins. The tile is 504 um wide and about 286 um tall.
-The height is a hand estimate that the first synthesis refits, so it is not final.
+Each port clock enters in the gap nearest its partition's port_clk pin, so the clocks of ports 0
+and 1 (and of ports 4 and 5) share a gap. The link pins are on M3 and M5 and the clock pins on M5.
+The first tile placement has a die of 587.466 x 292.656 um, which is not yet in a run record. The
+height is not final, because the first global route of that placement overflowed and the tile is
+to be re-planned.
 
 
 Modes
@@ -131,4 +140,6 @@ is therefore taken from that view with a 10% derate at SS and FF, and every figu
 them) is an estimate. The static IR-drop analysis takes each SRAM at 3.5 mW rather than a measured
 power. The tile Liberty times the partitions by their own Liberty views, so paths inside a
 partition are left out of the tile's slack, and flat timing across the hierarchy is a separate run.
-None of the tile's timing, power or area figures is measured yet.
+The tile's die size and its first placement's setup slack (+70 ps at SS) come from the first tile
+placement, which is not yet in a run record. The tile's routed timing, power and IR drop are not
+measured yet.

@@ -224,9 +224,15 @@ assembler reads a flit every core cycle and its 8 entries cover the pointer roun
 Partition size and outline
 --------------------------
 
-The partition's count is a hand estimate at both legal values of CELL_BUFFERS. The first synthesis
-counts both, keeps the one nearest the planned 26,000 placed cells, and refits the outline from
-the measured area. No logic is added to reach a size.
+The partition was first counted by hand at both legal values of CELL_BUFFERS, and the first
+synthesis then counted both (run port_synth_1). The rule was to keep the value nearest the planned
+26,000 placed cells and to add no logic to reach a size. At three buffers the partition
+synthesized to 26,170 cells (4,324 um2), 170 from the plan, and at two to 28,851 cells, so
+CELL_BUFFERS stays 3 and EGRESS_FIFO_DEPTH 8. Two buffers save 1,528 flops, but the 16-entry
+egress FIFO and its read mux bring in more buffers and inverters than the flops save. The egress
+flit register added later raises the count to 26,288 cells (run port_place_3).
+
+The hand count of flops was:
 
 .. list-table::
    :header-rows: 1
@@ -265,34 +271,93 @@ the measured area. No logic is added to reach a size.
    * - flops in all
      - 9,114
      - 7,586
-   * - other cells (buffer and flit muxes, FIFO read muxes, route lookup, counters, register
-       read mux, clock gates, fanout buffers)
-     - about 7,800
-     - about 6,900
-   * - cells in all
+
+The flops came within about 100 of this count, but the other cells (buffer and flit muxes, FIFO
+read muxes, route lookup, counters, register read mux, clock gates and fanout buffers) came to
+17,157 at three buffers against the estimated 7,800, and to 21,366 at two against 6,900 (run
+port_synth_1). Synthesis maps the flops to DFFHQNx1, and the floorplan swaps them for SDFHx1 scan
+flops (0.3645 um2) before anything is placed, which is why the outline is sized from the area
+after the swap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - plan's estimate
+     - measured
+     - run
+   * - flops, three buffers
+     - 9,114
+     - 9,013
+     - port_synth_1
+   * - cells, three buffers
      - about 16,900
+     - 26,170
+     - port_synth_1
+   * - flops, two buffers
+     - 7,586
+     - 7,485
+     - port_synth_1
+   * - cells, two buffers
      - about 14,500
+     - 28,851
+     - port_synth_1
+   * - cells with the egress flit register
+     -
+     - 26,288
+     - port_place_3
+   * - cell area after the scan swap, three buffers
+     - about 4,260 um2
+     - 4,981 um2
+     - port_place_2
+   * - core area at 52%
+     - 8,190 um2
+     - 9,579 um2
+     - port_place_2
+   * - outline
+     - 120 x 68 um
+     - 140.8 x 71.3 um
+     - port_place_2
 
-The flops are SDFHx1 (0.3645 um2), and the other cells average about 0.12 um2. At three buffers
-that gives 3,322 + 936, about 4,260 um2 of cells, and 8,190 um2 at 52% utilization. The tile is
-504 um wide and each row holds four partitions 8 um apart (4 x 120 + 3 x 8 = 504), so a partition
-is 120 um wide and 8,190 / 120 = 68 um tall, about 1:1.8. At two buffers the same count gives
-3,590 um2 and 58 um. Both hand counts fall well short of 26,000 cells, so three buffers are
-expected. The count and outline are not measured yet. The top's own logic was planned at 18,000
-placed cells and estimated by hand at about 30,000, which the first synthesis will also measure.
+The requirements ask for an outline of about 1:2 at 52% utilization. The first placement (run
+port_place_1) still took the 120 um width from the tile's hand estimate, and with the measured
+area that came out at about 1:1.4. The width now follows from the partition's own area. At 52%
+the 4,981 um2 of cells need a core of 9,579 um2, and a width of twice the height gives
+sqrt(9,579 / 2) = 69.2 um, which is 256 rows of 0.27 um (69.12 um). The width is then
+9,579 / 69.12 = 138.6 um on the site grid, and a 1.08 um margin on each side gives a die of
+140.8 x 71.3 um (run port_place_2). Because the width is set by the partition, the tile has grown
+to fit four partitions in a row (see Floorplan).
 
-The inner long edge carries the write and read buses, control and configuration, about 2,150 pins
-in 120 um (18 per um) on alternating M3 and M5 tracks. The outer edge carries the 132 link pins,
-port_clk and port_rst_n.
+The outline meets setup at SS in func. Placed, the worst slack was -3.9 ps on the one path to
+scan_out[1] (run port_place_3). After the clock tree and its timing repair the setup WNS was
++17.7 ps, and at global route +7.5 ps with no overflow on any layer (run port_clock_1).
+
+The inner long edge carries 2,133 pins: the write and read buses (2,048), the configuration bus
+(76), the core-side control pins (8) and core_clk. They sit on alternating M3 and M5 tracks, now
+in about 141 um, which is about 15 pins per um against 18 in the estimate. The outer edge carries
+the 132 link pins, port_clk and port_rst_n, and the six scan pins sit on the west edge.
+
+The top's own logic was planned at 18,000 placed cells and estimated by hand at about 30,000. The
+first tile synthesis counted 21,305 cells. It is not yet in a run record, and the placed count is
+not measured yet.
 
 
 Floorplan
 ---------
 
-The tile is 504 um wide and, with 68 um partitions and a 150 um central strip, about 286 um tall.
+The tile is four partitions wide. Each column steps by a multiple of 0.144 um, the common pitch of
+M3 and M5, so that every copy of the partition has its pins on the tile's tracks, and this widens
+the 8 um gaps to about 8.1 um. The tile is therefore 4 x 140.8 + 3 x 8.1 = 587.5 um wide. With
+71.3 um partitions and a 150 um central strip, which the flow rounds up to the 0.192 um pitch of
+M4 and M6, it is 292.7 um tall. The first tile placement has a die of 587.466 x 292.656 um. The
+tile figures in this section come from that placement and its first global route, which are not
+yet in a run record.
+
 The north row holds ``u_port0`` to ``u_port3`` in R0 with their link pins on the north edge, and
 the south row ``u_port4`` to ``u_port7`` mirrored (MX) with their link pins on the south edge.
 Each partition is flush with its tile edge, and the rows are flush with the west and east edges.
+The gaps between the partitions carry only the clock pins and core_rst_n.
 
 The strip between the rows holds one row of the 16 banks (16.72 x 42 um each, R0, pins on the west
 edge on M4, with M1 to M4 blocked over them), four under each partition column in bank order. Each
@@ -307,8 +372,36 @@ Each partition orders its write and read bus pins by bank index, west to east, s
 leaves the partition near the column of its bank group. About 2,300 horizontal signals cross the
 middle of the strip (1,024 write bits, 1,024 read bits, configuration and control) against about
 3,400 M4 and M6 tracks in 150 um after straps, and over the banks only M6 runs east to west. The
-strip's height is set by these wires and is judged by the global-route congestion of the first
-tile placement (not measured yet).
+strip's height is set by these wires.
+
+The first tile placement met setup at SS in func with a WNS of +70 ps, but its first global route
+did not fit. After five rip-up rounds 108,867 overflow remained, nearly all of it on the
+horizontal layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - layer
+     - overflow
+   * - M4
+     - 58,512
+   * - M2
+     - 25,550
+   * - M6
+     - 22,209
+   * - M3
+     - 1,472
+   * - M5
+     - 949
+   * - M7
+     - 175
+   * - all layers
+     - 108,867
+
+The count of crossing signals above did not predict this, and the tile does not route at this
+floorplan. The congestion of finding 9 of the Design review is real here, and that finding stays
+open until the tile is re-planned. The tile's height is not final until then.
 
 
 Boundary timing
