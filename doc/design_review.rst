@@ -98,10 +98,11 @@ run records.
      - serious
      - Three 2:1 stages (north or south, column pair, tile half), so no vertical cut carries more
        than 1,024 write bits and about 2,300 wires cross the centre.
-     - Open. The first global route of the first tile placement ended after five rip-up rounds
-       with 108,867 overflow (M4 58,512, M2 25,550, M6 22,209, M3 1,472, M5 949, M7 175), so the
-       congestion is real at the 150 um strip. That run is not yet in a run record. The finding
-       stays open until the tile is re-planned and its global route is recorded.
+     - Open. The first global route of the first tile placement (run tile_place_1) ended after
+       five rip-up rounds with 100,529 overflow (M4 53,198, M2 23,204, M6 21,427, M3 1,772, M5 813,
+       M7 115), so the congestion is real at the 150 um strip. The finding stays open until the
+       crossbar stages are fenced into their bands, the read bus is built as a trunk and the tile's
+       global route is clean.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

@@ -116,7 +116,7 @@ Pins
 
 Each port clock enters in the gap nearest its partition's port_clk pin, so the clocks of ports 0
 and 1 (and of ports 4 and 5) share a gap. The link pins are on M3 and M5 and the clock pins on M5.
-The first tile placement has a die of 587.466 x 292.656 um, which is not yet in a run record. The
+The first tile placement has a die of 585.2 x 292.2 um (run tile_place_1). The
 height is not final, because the first global route of that placement overflowed and the tile is
 to be re-planned.
 
@@ -140,6 +140,6 @@ is therefore taken from that view with a 10% derate at SS and FF, and every figu
 them) is an estimate. The static IR-drop analysis takes each SRAM at 3.5 mW rather than a measured
 power. The tile Liberty times the partitions by their own Liberty views, so paths inside a
 partition are left out of the tile's slack, and flat timing across the hierarchy is a separate run.
-The tile's die size and its first placement's setup slack (+70 ps at SS) come from the first tile
-placement, which is not yet in a run record. The tile's routed timing, power and IR drop are not
+The tile's die size and its first placement's setup slack (+56.6 ps on functional paths and
+-90.8 ps on a scan output in func, at SS) come from run tile_place_1. The tile's routed timing, power and IR drop are not
 measured yet.

@@ -339,7 +339,7 @@ in about 141 um, which is about 15 pins per um against 18 in the estimate. The o
 the 132 link pins, port_clk and port_rst_n, and the six scan pins sit on the west edge.
 
 The top's own logic was planned at 18,000 placed cells and estimated by hand at about 30,000. The
-first tile synthesis counted 21,305 cells. It is not yet in a run record, and the placed count is
+first tile synthesis counted 21,305 cells (run tile_place_1), 18% over the plan. The placed count is
 not measured yet.
 
 
@@ -348,11 +348,11 @@ Floorplan
 
 The tile is four partitions wide. Each column steps by a multiple of 0.144 um, the common pitch of
 M3 and M5, so that every copy of the partition has its pins on the tile's tracks, and this widens
-the 8 um gaps to about 8.1 um. The tile is therefore 4 x 140.8 + 3 x 8.1 = 587.5 um wide. With
-71.3 um partitions and a 150 um central strip, which the flow rounds up to the 0.192 um pitch of
-M4 and M6, it is 292.7 um tall. The first tile placement has a die of 587.466 x 292.656 um. The
-tile figures in this section come from that placement and its first global route, which are not
-yet in a run record.
+the 8 um gaps to about 8.1 um. The tile is therefore four partition widths and three 8.1 um gaps
+wide, and two partition heights and a 150 um central strip tall, which the flow rounds up to the
+0.192 um pitch of M4 and M6. On the partition abstract of run port_place_3 (140.2 x 71.0 um) the
+die is 585.2 x 292.2 um (run tile_place_1), and the tile figures in this section come from that
+run.
 
 The north row holds ``u_port0`` to ``u_port3`` in R0 with their link pins on the north edge, and
 the south row ``u_port4`` to ``u_port7`` mirrored (MX) with their link pins on the south edge.
@@ -374,9 +374,10 @@ middle of the strip (1,024 write bits, 1,024 read bits, configuration and contro
 3,400 M4 and M6 tracks in 150 um after straps, and over the banks only M6 runs east to west. The
 strip's height is set by these wires.
 
-The first tile placement met setup at SS in func with a WNS of +70 ps, but its first global route
-did not fit. After five rip-up rounds 108,867 overflow remained, nearly all of it on the
-horizontal layers:
+In the first tile placement the top's functional paths met setup at SS in func with 56.6 ps to
+spare, and the only failing endpoint was a scan output in func (-90.8 ps, run tile_place_1). Its
+first global route did not fit. After five rip-up rounds 100,529 overflow remained, nearly all of
+it on the horizontal layers:
 
 .. list-table::
    :header-rows: 1
@@ -385,19 +386,19 @@ horizontal layers:
    * - layer
      - overflow
    * - M4
-     - 58,512
+     - 53,198
    * - M2
-     - 25,550
+     - 23,204
    * - M6
-     - 22,209
+     - 21,427
    * - M3
-     - 1,472
+     - 1,772
    * - M5
-     - 949
+     - 813
    * - M7
-     - 175
+     - 115
    * - all layers
-     - 108,867
+     - 100,529
 
 The count of crossing signals above did not predict this, and the tile does not route at this
 floorplan. The congestion of finding 9 of the Design review is real here, and that finding stays

@@ -5,3 +5,5 @@ port_place_2,sms_port,place,bb53b9d,-44.5,-1363.1,2.4,,,4938,24661,runs/port_pla
 port_place_3,sms_port,place,d4a281c,-3.9,-3.9,4.0,,,4880,23653,runs/port_place_3.rst
 port_clock_1,sms_port,cts,c0795d0,17.7,0,5.7,,,5359.2,27452,runs/port_clock_1.rst
 port_clock_1,sms_port,global_route,c0795d0,7.5,0,3.7,0,,5398.0,27985,runs/port_clock_1.rst
+tile_place_1,sms_tile,place,af0304b,-90.8,-90.8,,,,,21305,runs/tile_place_1.rst
+tile_place_1,sms_tile,global_route,af0304b,,,,100529,,,21305,runs/tile_place_1.rst

@@ -1,0 +1,108 @@
+# aude-sms
+
+aude-sms is the eight-port shared-memory switch tile of an accelerator interconnect chip, taken
+from RTL to GDS in ASAP7 at a core clock of 1.0625 GHz. Eight port partitions (`sms_port`, one
+hardened block placed eight times) receive 64-bit flits on their own 830.08 MHz link clocks,
+assemble 128-byte cells and hand them to the top (`sms_tile`), which stores every cell across
+sixteen 256x64 banks, keeps one pointer queue per output in a 64x64 two-port register file and
+reads one cell every two core cycles into a register that every partition sees. At full load the
+tile carries 425 Gb/s.
+
+![Placed tile: eight partitions in two rows, the 16 banks and the queue RAM in the central strip (run tile_place_1)](runs/tile_place_small.png)
+
+The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, protocols,
+resets) and [doc/plan.rst](doc/plan.rst) (floorplan, clocking, pipeline, budgets, protocol
+models). The design review and the test or run that covers each finding are in
+[doc/design_review.rst](doc/design_review.rst), and the notes for the chip team in
+[doc/integration.rst](doc/integration.rst).
+
+## Status
+
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specification's
+uncertainty unless a row says otherwise. A figure taken before routing rests on estimated
+parasitics and, at the tile, on the partition's abstract and the SRAMs' typical-only views, so it
+is an estimate. Each figure names the run record under `runs/` or the CI step that gave it.
+
+| target | limit | sms_port | sms_tile | source |
+|---|---|---|---|---|
+| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | -90.8 ps at placement (a scan output in func), +56.6 ps on functional paths | port_clock_1, tile_place_1 |
+| hold at FF | slack >= 0 | +3.7 ps at global route | not measured yet | port_clock_1 |
+| sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | bench run test=workload, commit d4a281c |
+| cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 21,305 synthesized (top's own logic) | port_place_3, port_clock_1, tile_place_1 |
+| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% | 585.2 x 292.2 um | port_place_2, tile_place_1 |
+| core_clk insertion | <= 595 ps from the tile root (255 ps inside) | latest flop 219 ps | not measured yet | port_clock_1 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 30.6 ps | not measured yet | port_clock_1 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 135 ps, 32 ps | not measured yet | port_clock_1 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 3.3% in func | not measured yet | port_clock_1 (shift not measured) |
+| SLVT cells | <= 35% | 6.1% | not measured yet | port_clock_1 |
+| top channels | <= 10 um | - | 8.08 um between partitions, 10 um in the bank groups | tile_place_1 (check-floorplan-tile) |
+| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
+| global-route overflow | 0 | 0 | 100,529 (M4 53,198) | port_clock_1, tile_place_1 |
+| static IR drop | <= 1.5% per level (3% in all) | not measured yet | not measured yet | |
+| mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
+| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
+
+
+Nothing is signed off yet: no level has been routed to GDS, and `signoff run` has only been run
+with `--only` and `--early`. What passes today on every landing is the CI set below: the locked
+limits, the design description, all eleven bench runs on the RTL, mutants and coverage, the
+partition's flow through global placement, the early sign-off checks of both levels, and the
+floorplan and scan check of the placed partition.
+
+Open: the tile's global route overflows at the present floorplan (the crossbar and read-bus wires
+crowd the horizontal layers in the central strip), so the tile's floorplan must be re-planned
+before its clock tree and routing. The partition's clock trees are built and its global route is
+clean. Detailed routing, GDS, extraction, IR drop, the whole sign-off run in both modes, flat timing
+across the hierarchy and the gate-level scan shift on final netlists are not done yet. Four mutants
+survive the bench; the reasons are in [doc/verification.rst](doc/verification.rst). The tile's
+floorplan check fails one item: the partitions have no halo or placement blockage around them
+(run tile_place_1).
+
+## Building and testing
+
+The test command is `make test`. It is what CI runs (`.ci/run`), and it took 12 minutes on this
+machine's 15 cores (a clean clone, with an empty HOME). It runs, and counts as passed or failed:
+
+| step | what it runs |
+|---|---|
+| `signoff-lock` | `signoff lock`: the locked limits equal the specification's |
+| `signoff-function` | `signoff run signoff/sms_tile.toml --only lock,design,bench,mutants,coverage` |
+| `place-port` | synthesis, floorplan and global placement of `sms_port`; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply |
+| `early-port` | `signoff run signoff/sms_port.toml --early` on the placed partition |
+| `check-floorplan-port` | the project's floorplan and scan check on the placed partition |
+| `check-floorplan-selftest` | the same check on bad inputs in tests/cases, each of which must fail |
+| `synth-tile` | synthesis of the top with the partition as a black box |
+| `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
+
+Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
+`make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
+the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
+shift and four-state reset simulations.
+
+Build outputs go to `build/`, which can be a link to a folder outside the checkout. Each flow stage
+saves its database there and reruns only when the content of its inputs changes.
+
+## Tools
+
+The project needs the `signoff` command, which is its sign-off tool: only `SIGNOFF PASS` from
+`signoff run` on `signoff/sms_port.toml` and `signoff/sms_tile.toml` signs the design off. The
+flow uses Yosys (with read_slang), OpenROAD and OpenSTA, KLayout, and the ASAP7 platform of
+OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`, read in place). The
+bench uses Verilator, the own gate-level simulations Verilator and Icarus Verilog, and the models
+rumur. `jq` reads the design descriptions.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, package `sms_pkg` |
+| `macros/` | behavioural models of `fakeram_256x64` and `fakeregfile_64x64` |
+| `tb/` | self-checking testbench and reference model |
+| `model/` | Murphi models of the cell store and the slot pipeline |
+| `constraints/` | SDC for each level and mode |
+| `flow/` | Tcl flow: `common/` for both levels, `sms_port/` and `sms_tile/` by stage |
+| `signoff/` | sign-off configurations, locked limits and open items |
+| `scripts/` | own checks: floorplan and scan targets, gate-level simulations |
+| `tests/cases/` | bad inputs for the own checks |
+| `runs/` | table of runs, run records and layout pictures |
+| `doc/` | specification, plan, design review, integration notes |
