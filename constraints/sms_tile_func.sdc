@@ -67,9 +67,11 @@ set_output_delay {*}$outside -min 0 $cfg_outputs
 set outside [at_mean_arrival core_clk]
 set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# A partition chain that ends in its port domain reaches its scan output from another clock. One
-# core period bounds it, as it does the other crossings.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks port*_clk] -to [get_ports scan_out*]
+# A partition chain that ends in its port domain reaches its scan output from another clock. Only
+# a tester reads scan_out, and only in shift, where it is timed on scan_clk against its 4.0 ns
+# budget, so the same budget bounds it here: 10 ns scan period less 4.0 ns outside. Partition 3's
+# chain end crosses the whole tile to the west edge and took 932 ps.
+set_max_delay -ignore_clock_latency 6000 -from [get_clocks port*_clk] -to [get_ports scan_out*]
 # Hold does not apply across that crossing either.
 set_false_path -hold -from [get_clocks port*_clk] -to [get_ports scan_out*]
 
