@@ -140,6 +140,6 @@ is therefore taken from that view with a 10% derate at SS and FF, and every figu
 them) is an estimate. The static IR-drop analysis takes each SRAM at 3.5 mW rather than a measured
 power. The tile Liberty times the partitions by their own Liberty views, so paths inside a
 partition are left out of the tile's slack, and flat timing across the hierarchy is a separate run.
-The tile's die size and its first placement's setup slack (+56.6 ps on functional paths and
--90.8 ps on a scan output in func, at SS) come from run tile_place_1. The tile's routed timing, power and IR drop are not
+The tile's die size comes from run tile_place_1, and its placed setup slack (+58.1 ps at SS in
+func, with ideal clocks) from run tile_place_2. The tile's routed timing, power and IR drop are not
 measured yet.

@@ -25,7 +25,7 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | -90.8 ps at placement (a scan output in func), +56.6 ps on functional paths | port_clock_1, tile_place_1 |
+| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | +58.1 ps at placement (ideal clocks) | port_clock_1, tile_place_2 |
 | hold at FF | slack >= 0 | +3.7 ps at global route | not measured yet | port_clock_1 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | bench run test=workload, commit d4a281c |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 21,305 synthesized (top's own logic) | port_place_3, port_clock_1, tile_place_1 |
