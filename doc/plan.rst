@@ -375,7 +375,8 @@ middle of the strip (1,024 write bits, 1,024 read bits, configuration and contro
 strip's height is set by these wires.
 
 In the first tile placement the top's functional paths met setup at SS in func with 56.6 ps to
-spare, and the only failing endpoint was a scan output in func (-90.8 ps, run tile_place_1). Its
+spare, and the only failing endpoint was a scan output in func (-90.8 ps, run tile_place_1), which
+now carries the scan budget in func and leaves no failing endpoint (+58.1 ps, run tile_place_2). Its
 first global route did not fit. After five rip-up rounds 100,529 overflow remained, nearly all of
 it on the horizontal layers:
 
