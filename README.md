@@ -71,6 +71,7 @@ machine's 15 cores (a clean clone, with an empty HOME). It runs, and counts as p
 | `early-port` | `signoff run signoff/sms_port.toml --early` on the placed partition |
 | `check-floorplan-port` | the project's floorplan and scan check on the placed partition |
 | `check-floorplan-selftest` | the same check on bad inputs in tests/cases, each of which must fail |
+| `abstract-port` | LEF and Liberty of the placed partition, one session per mode and corner |
 | `synth-tile` | synthesis of the top with the partition as a black box |
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
