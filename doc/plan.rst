@@ -465,8 +465,12 @@ The top's own flops and the SRAM clock pins are placed in the same arrival windo
 mean, so that boundary paths see at most 100 ps of skew. Each port tree is the partition's own,
 from its port_clk pin, with at most 350 ps of insertion and 80 ps of skew. The rx and tx flops
 sit next to their pins on a few leaf buffers, so their arrivals stay close to the mean from which
-the link budgets count. Each port clock's scan mux sits at the tile beside its link pins. None of
-these figures is measured yet.
+the link budgets count. Each port clock's scan mux sits at the tile beside its link pins.
+
+The partition's trees are built from SLVT buffers with SLVT clock gates, because an RVT tree put
+the latest core flop 323 ps after the pin, against 255 ps. At global route the latest core flop
+is 219 ps after the pin (mean 203 ps, skew 31 ps) and the port tree's latest flop 135 ps (skew
+32 ps), on estimated parasitics (run port_clock_1). The tile's tree is not built yet.
 
 Hold uncertainty is 8 ps on every clock in both modes, and hold is checked at FF as well as SS.
 Hold buffers may take at most 8% of a partition's cell area and 10% of the top's, in both modes.
