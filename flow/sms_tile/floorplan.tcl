@@ -165,8 +165,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Rows are cut 1 um around every macro
+# Rows are cut 1 um around every macro, and each macro carries that halo
 set macro_halo 1.0
+set halo_dbu [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  }
+}
 tapcell -distance 25 -tapcell_master [tap_cell [lindex $vt_list 0]] \
   -endcap_master [tap_cell [lindex $vt_list 0]] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

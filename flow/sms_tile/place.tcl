@@ -35,6 +35,13 @@ global_connect
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Setup repair on the long partition-to-partition and pin-to-pin wires, such as the register
+# bus from the west end to the east partitions. Hold waits for the clock trees.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,8 +27,11 @@ if {[gui::enabled]} {
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
-  save_image -area $area -width 1600 $build_dir/place.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement ShowLegend 1
+  save_image -area $area -width 1000 $build_dir/place.png
+  gui::set_display_controls "Heat Maps/Placement Density" visible false
   gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   gui::set_heatmap Routing ShowLegend 1
-  save_image -area $area -width 1600 $build_dir/congestion.png
+  save_image -area $area -width 1000 $build_dir/congestion.png
 }

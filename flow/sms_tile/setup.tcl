@@ -25,7 +25,8 @@ set synth_abc_script flow/common/abc_speed.script
 
 # Floorplan
 set port_gap 8.0
-set strip_height 150.0
+# The crossbar and the read bus overflowed a 150 um strip at global route (M2, M4 and M6)
+set strip_height 200.0
 set bank_channel 10.0
 
 # Placement

@@ -13,6 +13,7 @@ set report $build_dir/timing_func_SS.rpt
 utl::teeFileBegin $report
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 utl::teeFileEnd
