@@ -8,3 +8,5 @@ port_clock_1,sms_port,global_route,c0795d0,7.5,0,3.7,0,,5398.0,27985,runs/port_c
 tile_place_1,sms_tile,place,af0304b,-90.8,-90.8,,,,,21305,runs/tile_place_1.rst
 tile_place_1,sms_tile,global_route,af0304b,,,,100529,,,21305,runs/tile_place_1.rst
 tile_place_2,sms_tile,place,e476909,58.1,0,,,,,21305,runs/tile_place_2.rst
+tile_place_3,sms_tile,place,f442c58,3.1,0,,,,5140.4,43439,runs/tile_place_3.rst
+tile_place_3,sms_tile,global_route,f442c58,,,,1743,,5140.4,43439,runs/tile_place_3.rst
