@@ -100,9 +100,10 @@ run records.
        than 1,024 write bits and about 2,300 wires cross the centre.
      - Open. The first global route of the first tile placement (run tile_place_1) ended after
        five rip-up rounds with 100,529 overflow (M4 53,198, M2 23,204, M6 21,427, M3 1,772, M5 813,
-       M7 115), so the congestion is real at the 150 um strip. The finding stays open until the
-       crossbar stages are fenced into their bands, the read bus is built as a trunk and the tile's
-       global route is clean.
+       M7 115), so the congestion is real at the 150 um strip. The
+       strip was then widened to 200 um, which brings the overflow down to 1,743 (run tile_place_3),
+       1,027 of it on the port clock nets to the partitions' outer edges. The finding stays open
+       until the tile's global route is clean.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

@@ -403,7 +403,10 @@ it on the horizontal layers:
 
 The count of crossing signals above did not predict this, and the tile does not route at this
 floorplan. The congestion of finding 9 of the Design review is real here, and that finding stays
-open until the tile is re-planned. The tile's height is not final until then.
+open until the tile is re-planned. The flow now keeps a 200 um strip, which brings the overflow
+down to 1,743, 1,027 of it on the port clock nets that must reach the partitions' port_clk pins
+on their outer edges (run tile_place_3). The die is then 587.5 x 342.6 um, and the tile's height
+is not final until its global route is clean.
 
 
 Boundary timing

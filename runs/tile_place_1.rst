@@ -70,7 +70,9 @@ row, and nothing makes the read bus one trunk with taps, so the placer is free t
 cross the strip more than once and to fan the read bits out separately to each partition (we have
 not yet traced individual nets to confirm which of the two dominates). The overflow confirms the
 design review's finding 9 at this floorplan: the strip needs its crossbar stages fenced into the
-bands and the read bus built as a trunk before the tile can be routed. A taller strip alone
-(200 um, tried on a scratch build and not recorded as a run) gave more overflow, not less.
+bands and the read bus built as a trunk before the tile can be routed. An earlier version of this
+record said that a 200 um strip gave more overflow. That was wrong: the 124,530 overflow seen
+then came from a 150 um strip with routability-driven placement. Run tile_place_3 measures 150,
+175 and 200 um strips, and 200 um brings the overflow down to 1,743.
 
 Not run: the tile's clock tree, detailed routing, flat timing and IR drop.

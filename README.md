@@ -8,7 +8,7 @@ sixteen 256x64 banks, keeps one pointer queue per output in a 64x64 two-port reg
 reads one cell every two core cycles into a register that every partition sees. At full load the
 tile carries 425 Gb/s.
 
-![Placed tile: eight partitions in two rows, the 16 banks and the queue RAM in the central strip (run tile_place_1)](runs/tile_place_small.png)
+![Placed tile: eight partitions in two rows, the 16 banks and the queue RAM in the central strip (run tile_place_1, 150 um strip)](runs/tile_place_small.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, protocols,
 resets) and [doc/plan.rst](doc/plan.rst) (floorplan, clocking, pipeline, budgets, protocol
@@ -25,19 +25,19 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | +58.1 ps at placement (ideal clocks) | port_clock_1, tile_place_2 |
+| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | +3.1 ps at placement (ideal clocks) | port_clock_1, tile_place_3 |
 | hold at FF | slack >= 0 | +3.7 ps at global route | not measured yet | port_clock_1 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | bench run test=workload, commit d4a281c |
-| cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 21,305 synthesized (top's own logic) | port_place_3, port_clock_1, tile_place_1 |
-| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% | 585.2 x 292.2 um | port_place_2, tile_place_1 |
+| cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 21,280 synthesized (top's own logic) | port_place_3, port_clock_1, tile_place_3 |
+| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% | 587.5 x 342.6 um (200 um strip) | port_place_2, tile_place_3 |
 | core_clk insertion | <= 595 ps from the tile root (255 ps inside) | latest flop 219 ps | not measured yet | port_clock_1 |
 | core_clk skew | <= 80 ps in a partition, <= 100 ps across | 30.6 ps | not measured yet | port_clock_1 |
 | port_clk insertion and skew | <= 350 ps, <= 80 ps | 135 ps, 32 ps | not measured yet | port_clock_1 |
 | hold buffers | <= 8% (partition), <= 10% (top) of cell area | 3.3% in func | not measured yet | port_clock_1 (shift not measured) |
 | SLVT cells | <= 35% | 6.1% | not measured yet | port_clock_1 |
-| top channels | <= 10 um | - | 8.08 um between partitions, 10 um in the bank groups | tile_place_1 (check-floorplan-tile) |
+| top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks | tile_place_3 (check-floorplan-tile) |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
-| global-route overflow | 0 | 0 | 100,529 (M4 53,198) | port_clock_1, tile_place_1 |
+| global-route overflow | 0 | 0 | 1,743 (1,027 on the port clock nets) | port_clock_1, tile_place_3 |
 | static IR drop | <= 1.5% per level (3% in all) | not measured yet | not measured yet | |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
@@ -49,14 +49,15 @@ limits, the design description, all eleven bench runs on the RTL, mutants and co
 partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition.
 
-Open: the tile's global route overflows at the present floorplan (the crossbar and read-bus wires
-crowd the horizontal layers in the central strip), so the tile's floorplan must be re-planned
-before its clock tree and routing. The partition's clock trees are built and its global route is
-clean. Detailed routing, GDS, extraction, IR drop, the whole sign-off run in both modes, flat timing
-across the hierarchy and the gate-level scan shift on final netlists are not done yet. Four mutants
-survive the bench; the reasons are in [doc/verification.rst](doc/verification.rst). The tile's
-floorplan check fails one item: the partitions have no halo or placement blockage around them
-(run tile_place_1).
+Open: with the central strip widened from the planned 150 um to 200 um, the tile's global route
+still overflows by 1,743 (run tile_place_3), 1,027 of it on the eight port clock nets, which must
+reach the partitions' port_clk pins on their outer edges, flush with the tile edge. Those pins,
+and the scan_en and scan_mode pins of the two west partitions, have to move to the partitions'
+inner edge. The wider strip makes the die about 17% taller than planned. The partition's clock
+trees are built and its global route is clean. Detailed routing, GDS, extraction, IR drop, the
+whole sign-off run in both modes, flat timing across the hierarchy and the gate-level scan shift
+on final netlists are not done yet. Four mutants survive the bench; the reasons are in
+[doc/verification.rst](doc/verification.rst).
 
 ## Building and testing
 
