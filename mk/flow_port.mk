@@ -8,15 +8,19 @@ PORT_COMMON := flow/common/platform.tcl flow/common/openroad.tcl $(PORT_SETUP)
 PORT_CORNERS := SS TT FF
 PORT_MODES := func shift
 PORT_ABSTRACT := $(PORT_BUILD)/abstract
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 PORT_LIBS := $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(PORT_ABSTRACT)/$(PORT)_$(mode)_$(corner).lib))
 
 .PHONY: synth-port floorplan-port place-port picture-port abstract-port early-port count-port clean-port port-force
-.PHONY: cts-port grt-port
+.PHONY: cts-port grt-port route-port gds-port final-picture-port
 synth-port: $(PORT_BUILD)/synth.v
 floorplan-port: $(PORT_BUILD)/floorplan.odb
 place-port: $(PORT_BUILD)/place.odb
 cts-port: $(PORT_BUILD)/clock.odb
 grt-port: $(PORT_BUILD)/global_route.odb
+route-port: $(PORT_BUILD)/final.odb
+gds-port: $(PORT_BUILD)/final.gds
+final-picture-port: $(PORT_BUILD)/final.png
 picture-port: $(PORT_BUILD)/place.png
 abstract-port: $(PORT_ABSTRACT)/$(PORT).lef $(PORT_LIBS)
 
@@ -79,6 +83,43 @@ $(PORT_BUILD)/global_route.odb: $(PORT_BUILD)/global_route.inputs
 	@grep -h overflow $(PORT_BUILD)/global_route.log | tail -1
 	@cat $(PORT_BUILD)/global_route_summary.txt $(PORT_BUILD)/global_route_trees.txt $(PORT_BUILD)/global_route_hold.txt
 
+# Detailed route, saved before fill
+$(PORT_BUILD)/route.inputs: $(PORT_BUILD)/global_route.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/global_route.odb flow/$(PORT)/route.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/routed.odb: $(PORT_BUILD)/route.inputs
+	$(call port_openroad,,flow/$(PORT)/route.tcl,$(PORT_BUILD)/route.log)
+	@grep -h router_violations $(PORT_BUILD)/route.log
+
+# Fill, the final database, DEF, netlist and SPEF
+$(PORT_BUILD)/final.inputs: $(PORT_BUILD)/routed.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/routed.odb flow/$(PORT)/final.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+
+$(PORT_BUILD)/final.odb: $(PORT_BUILD)/final.inputs
+	$(call port_openroad,,flow/$(PORT)/final.tcl,$(PORT_BUILD)/final.log)
+	@cat $(PORT_BUILD)/route_summary.txt $(PORT_BUILD)/route_trees.txt $(PORT_BUILD)/route_hold.txt
+
+$(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_BUILD)/final.odb
+	@test -f $@
+
+# GDS: the kit's RVT cells and the SLVT clock cells under the routed top
+$(PORT_BUILD)/gds.inputs: $(PORT_BUILD)/final.def port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/final.def flow/$(PORT)/finish.py,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+
+$(PORT_BUILD)/final.gds: $(PORT_BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/$(PORT)/finish.py --top $(PORT) --def $(PORT_BUILD)/final.def \
+	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --gds $(foreach vt,R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --out $@ > $(PORT_BUILD)/finish.log 2>&1 || { tail -20 $(PORT_BUILD)/finish.log; exit 1; }
+	@tail -1 $(PORT_BUILD)/finish.log
+
+# Layout picture of the routed block
+$(PORT_BUILD)/final_picture.inputs: $(PORT_BUILD)/final.odb port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/final.odb flow/common/picture.tcl flow/common/openroad.tcl,openroad -version)
+
+$(PORT_BUILD)/final.png: $(PORT_BUILD)/final_picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PORT_BUILD)/final.odb PICTURE_PNG=$@ timeout 600 \
+	  openroad -gui -no_init -exit flow/common/picture.tcl > $(PORT_BUILD)/final_picture.log 2>&1 || { tail -5 $(PORT_BUILD)/final_picture.log; exit 1; }
+
 # Layout picture
 $(PORT_BUILD)/picture.inputs: $(PORT_BUILD)/place.odb port-force
 	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/common/picture.tcl flow/common/openroad.tcl,openroad -version)
@@ -87,9 +128,9 @@ $(PORT_BUILD)/place.png: $(PORT_BUILD)/picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PORT_BUILD)/place.odb PICTURE_PNG=$@ timeout 600 \
 	  openroad -gui -no_init -exit flow/common/picture.tcl > $(PORT_BUILD)/picture.log 2>&1 || { tail -5 $(PORT_BUILD)/picture.log; exit 1; }
 
-# Abstracts: the LEF comes with the slow functional model
-$(PORT_BUILD)/abstract.inputs: $(PORT_BUILD)/place.odb port-force
-	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/$(PORT)/abstract.tcl constraints/$(PORT)_func.sdc constraints/$(PORT)_shift.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+# Abstracts of the routed block: the LEF comes with the slow functional model
+$(PORT_BUILD)/abstract.inputs: $(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef port-force
+	$(call port_hash_inputs,$(PORT_BUILD)/final.odb $(PORT_BUILD)/final.spef flow/$(PORT)/abstract.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc constraints/$(PORT)_shift.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
 
 $(PORT_ABSTRACT)/$(PORT)_%.lib: $(PORT_BUILD)/abstract.inputs
 	@mkdir -p $(@D)
