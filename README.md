@@ -62,7 +62,9 @@ on final netlists are not done yet. Four mutants survive the bench; the reasons 
 ## Building and testing
 
 The test command is `make test`. It is what CI runs (`.ci/run`), and it took 12 minutes on this
-machine's 15 cores (a clean clone, with an empty HOME). It runs, and counts as passed or failed:
+machine's 15 cores (a clean clone, with an empty HOME). It stops at the partition's placement:
+the partition's detailed route alone takes over two hours, so routing, GDS and the abstracts of
+the routed partition are built by `make signoff`, not by CI. It runs, and counts as passed or failed:
 
 | step | what it runs |
 |---|---|
@@ -72,7 +74,6 @@ machine's 15 cores (a clean clone, with an empty HOME). It runs, and counts as p
 | `early-port` | `signoff run signoff/sms_port.toml --early` on the placed partition |
 | `check-floorplan-port` | the project's floorplan and scan check on the placed partition |
 | `check-floorplan-selftest` | the same check on bad inputs in tests/cases, each of which must fail |
-| `abstract-port` | LEF and Liberty of the placed partition, one session per mode and corner |
 | `synth-tile` | synthesis of the top with the partition as a black box |
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
