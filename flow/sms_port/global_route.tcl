@@ -64,7 +64,8 @@ global_route_step repair_design -end_incremental -allow_congestion -verbose \
 # Setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 6 -verbose
+# Hold inside a block reads a few ps worse in flat timing than alone, so the block keeps 12 ps
+repair_timing -hold -hold_margin 12 -verbose
 global_route -start_incremental
 detailed_placement
 global_route_step repair_timing -end_incremental -allow_congestion -verbose \

@@ -38,9 +38,14 @@ if {[file exists $scan_stitch]} {
   utl::warn FLW 201 "$scan_stitch is missing: the chains stay open"
 }
 
-# Slew, capacitance and fanout, then legal rows
+# Input buffers, then slew, capacitance and fanout, then legal rows. Case analysis hides scan_en
+# and scan_mode from buffer_ports and repair_design, which left scan_en's 9,161 loads on one
+# unbuffered net (300 ns of slew at sign-off), so both are freed for these two steps.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,7 @@
 # sms_port detailed route, saved before fill so that a later step never costs the route
 source flow/sms_port/stage.tcl
+# The router alone takes 8 threads: at 4 it took 2 h 16 min
+set_thread_count 8
 
 read_stage_db $build_dir/global_route.odb [list $slow_corner $fast_corner]
 set ::clock_tree_built 1
