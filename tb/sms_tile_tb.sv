@@ -612,6 +612,8 @@ module sms_tile_tb;
     assert_time = $realtime;
     clocks_ready = 1'b1;
     #(50.0);
+    // Every reset synchronizer has now seen its reset, so the design's assertions hold
+    $asserton;
     outputs_valid = 1'b1;
     #(50.0);
     for (int p = 0; p < NUM_PORTS; p++) port_rst_n[p] = 1'b1;
@@ -1646,6 +1648,9 @@ module sms_tile_tb;
     real period;
     logic [63:0] salt;
 
+    // Flops start at random values in the gate-level runs, and so do the synchronized resets
+    // that guard the design's assertions
+    $assertoff;
     errors = 0;
     cfg_accesses = 0;
     foreach (core_cut_lengths[k]) core_cut_lengths[k] = 0;
@@ -1742,7 +1747,8 @@ module sms_tile_tb;
       end
       $display("closing flits %0d, cells cut by a core reset after flit (count)%s", closing_total(), lengths);
     end
-    if (scan_out !== 18'h0) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    // Once scan is inserted, scan_out follows the chains' last flops, so it need only be driven
+    if ($isunknown(scan_out)) fail($sformatf("scan_out is %h in functional mode", scan_out));
     $display("cells delivered %0d, register accesses %0d, time %0t", delivered_total(), cfg_accesses, $realtime);
     finish_run();
   end
