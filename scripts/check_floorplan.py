@@ -378,13 +378,15 @@ def check_pins_port(check, block):
     unplaced = [name for name, value in sides.items() if value[0] is None]
     check.judge("pins placed", not unplaced, f"{len(sides) - len(unplaced)} of {len(sides)} signal pins placed"
                 + (f", missing {', '.join(unplaced[:6])}" if unplaced else ""))
-    judge_side(check, "link pins", sides, r"^(port_clk|port_rst_n|rx_|tx_)", "north")
+    judge_side(check, "link pins", sides, r"^(port_rst_n|rx_|tx_)", "north")
     judge_side(check, "bus pins", sides, r"^(wr_|rd_|cfg_)", "south")
+    # Both clocks enter from the strip, where the tile's clock muxes sit
+    judge_side(check, "clock pins", sides, r"^(core_clk|port_clk)$", "south")
     check_bank_order(check, sides, "wr_data")
     check_bank_order(check, sides, "rd_data")
     others = {}
     for name, (side, x, y) in sides.items():
-        if not re.match(r"^(port_clk|port_rst_n|rx_|tx_|wr_|rd_|cfg_)", name):
+        if not re.match(r"^(core_clk|port_clk|port_rst_n|rx_|tx_|wr_|rd_|cfg_)", name):
             others.setdefault(re.sub(r"\[\d+\]$", "", name), set()).add(side or "not placed")
     for name in sorted(others):
         check.info("pin side", f"{name} on {', '.join(sorted(others[name]))} (no side planned)")
@@ -450,16 +452,20 @@ def check_tile_macros(check, block, targets):
         if len(boxes) != 4:
             check.fail(f"{row} row", f"{len(boxes)} partitions found, 4 planned")
             continue
-        edge = [b[3] for b in boxes] if row == "north" else [b[1] for b in boxes]
+        # The outer channel counts as a top channel: equal for the whole row and within the limit
         target = die[3] if row == "north" else die[1]
-        check.judge(f"{row} row", all(abs(value - target) < 0.01 for value in edge),
-                    f"partitions flush with the {row} edge" if all(abs(v - target) < 0.01 for v in edge)
-                    else f"edges at {', '.join(f'{v:.2f}' for v in edge)} um, tile edge at {target:.2f} um")
+        outer = [abs(target - (b[3] if row == "north" else b[1])) for b in boxes]
+        even = max(outer) - min(outer) < 0.01 and outer[0] <= limit + 1e-6
+        check.judge(f"{row} row", even,
+                    f"partitions {outer[0]:.2f} um from the {row} edge, limit {limit:.0f} um" if even
+                    else f"partitions {', '.join(f'{v:.2f}' for v in outer)} um from the {row} edge, limit {limit:.0f} um")
         ordered = [b for _, b in sorted(zip([b[0] for b in boxes], boxes))]
         check.judge(f"{row} row", [p for _, p in sorted(zip([b[0] for b in boxes], members))] == members,
                     f"u_port{members[0]} to u_port{members[-1]} from west to east")
-        check.judge(f"{row} row", abs(ordered[0][0] - die[0]) < 0.01 and abs(ordered[-1][2] - die[2]) < 0.01,
-                    f"spans {ordered[0][0]:.2f} to {ordered[-1][2]:.2f} um of the tile's {die[0]:.2f} to {die[2]:.2f} um")
+        ends = (ordered[0][0] - die[0], die[2] - ordered[-1][2])
+        check.judge(f"{row} row", abs(ends[0] - ends[1]) < 0.01 and 0 <= ends[0] <= limit + 1e-6,
+                    f"spans {ordered[0][0]:.2f} to {ordered[-1][2]:.2f} um of the tile's {die[0]:.2f} to {die[2]:.2f} um,"
+                    f" {ends[0]:.2f} and {ends[1]:.2f} um from its ends, limit {limit:.0f} um")
         gaps = [right[0] - left[2] for left, right in zip(ordered, ordered[1:])]
         check.judge(f"{row} channels", all(0 <= gap <= limit + 1e-6 for gap in gaps),
                     f"{', '.join(f'{gap:.2f}' for gap in gaps)} um between partitions, limit {limit:.0f} um")

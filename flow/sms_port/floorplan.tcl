@@ -55,8 +55,8 @@ source flow/sms_port/pdn.tcl
 
 # Pins by bus and bank. The inner (south) edge is cut into sixteen slices, one for each bank, and
 # bank b's wr_data and rd_data bits (64b to 64b+63) alternate on M3 and M5 within slice b. The
-# configuration bus and the core-side control pins sit on either side of core_clk in the middle
-# of the edge, which is where the tile's arbiter and register bus are nearest on average.
+# configuration bus and the core-side control pins sit on either side of the clock pins in the
+# middle of the edge, which is where the tile's arbiter and register bus are nearest on average.
 proc port_name {name bit} {
   return "$name\[$bit\]"
 }
@@ -112,10 +112,12 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   }
   place_alternating $names bottom $low $high
 }
-place_pin_row core_clk bottom M5 [expr {$die_width / 2 - $clock_gap}] [expr {$die_width / 2 + $clock_gap}]
+# Both clocks enter side by side in that gap, since the tile's clock muxes sit in the strip
+place_pin_row port_clk bottom M5 [expr {$die_width / 2 - $clock_gap}] [expr {$die_width / 2}]
+place_pin_row core_clk bottom M5 [expr {$die_width / 2}] [expr {$die_width / 2 + $clock_gap}]
 
 # Link pins on the outer (north) edge, receive to the west and transmit to the east
-set link [concat [bus_names rx_data [bus_width rx_data]] rx_valid rx_last port_rst_n port_clk \
+set link [concat [bus_names rx_data [bus_width rx_data]] rx_valid rx_last port_rst_n \
   tx_valid tx_last [bus_names tx_data [bus_width tx_data]]]
 place_alternating $link top 0 $die_width
 

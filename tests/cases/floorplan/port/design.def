@@ -35,7 +35,7 @@ END COMPONENTS
 
 PINS 22 ;
   - port_clk + NET port_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 300 2160 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2400 0 ) N ;
   - port_rst_n + NET port_rst_n + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 600 2160 ) N ;
   - rx_valid + NET rx_valid + DIRECTION INPUT + USE SIGNAL
