@@ -184,10 +184,6 @@ def main():
     for path in paths:
         if not os.path.isfile(path):
             report.finish(f"stage database {path} is missing")
-    for earlier, later in zip(paths, paths[1:]):
-        if os.path.getmtime(earlier) > os.path.getmtime(later):
-            report.finish(f"{earlier} is newer than {later}, so the stage databases are not from one run")
-
     before_db, before_block = read_block(report, args.before, "the database before hold repair")
     previous = hold_names(before_block)
     odb.dbDatabase.destroy(before_db)
@@ -210,6 +206,9 @@ def main():
         seen_top = max([seen_top] + [index(name) for name in added])
         report.row(f"added_{os.path.basename(path)}", len(added), None, f"{mode}, {len(removed)} removed")
         previous = names
+    for earlier, later in zip(paths, paths[1:]):
+        if os.path.getmtime(earlier) > os.path.getmtime(later):
+            report.finish(f"{earlier} is newer than {later}, so the stage databases are not from one run")
     late = [name for name in holds if name not in mode_of]
     if late:
         report.finish(f"{len(late)} hold buffers in {args.db} appear in no stage database, the first {late[0]}")

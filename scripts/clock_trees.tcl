@@ -342,10 +342,10 @@ if {[catch {
   set ::clock_tree_built 1
   read_checked $sdc [list read_sdc $sdc]
 
-  foreach corner $corners {
-    read_checked "$spef at $corner" [list read_spef -corner $corner $spef]
+  if {[regexp -line {^\s*set_max_transition} $sdc_text]} {
+    finish "$sdc sets a max transition, which this report does not apply: extend it before relying on it"
   }
-  sta::worst_slack_cmd max
+  say "slew: $sdc sets no max transition, so clock slew is reported without a limit"
 
   # Sinks. A sink that no buffer or inverter drives means that the tree was never built.
   set traced {}
@@ -362,6 +362,12 @@ if {[catch {
     }
     row $name sinks - $count
   }
+
+  # Parasitics
+  foreach corner $corners {
+    read_checked "$spef at $corner" [list read_spef -corner $corner $spef]
+  }
+  sta::worst_slack_cmd max
 
   # Every pin that drives a tree net must carry extracted parasitics. The tree builder's dummy
   # loads (clkload<N>) drive no net and are left out.
@@ -400,10 +406,6 @@ if {[catch {
     say "with the SDC's scan_en = 1, $untimed sinks had no clock arrival; measured with scan_en left free"
   }
 
-  if {[regexp -line {^\s*set_max_transition} $sdc_text]} {
-    finish "$sdc sets a max transition, which this report does not apply: extend it before relying on it"
-  }
-  say "slew: $sdc sets no max transition, so clock slew is reported without a limit"
   set slew_stream [open $slew_file w]
   puts $slew_stream "tree corner slew_ps pin"
 
