@@ -1,0 +1,55 @@
+# Own clock-tree and area reports of the routed levels, and their bad cases
+REPORTS := $(BUILD)/reports
+REPORT_MODES := func shift
+PORT_FINAL ?= $(BUILD)/sms_port/final.odb
+TILE_FINAL ?= $(BUILD)/sms_tile/final.odb
+# Hold repair by stage of the partition's flow: func in clock.tcl, shift in clock_shift.tcl,
+# func again at global route
+PORT_HOLD_STAGES := --before $(BUILD)/sms_port/place.odb --stage func:$(BUILD)/sms_port/clock_func.odb \
+  --stage shift:$(BUILD)/sms_port/clock.odb --stage func:$(BUILD)/sms_port/global_route.odb
+# The tile's flow has no hold repair stage yet. Its databases go here, as for the partition,
+# once it has.
+TILE_HOLD_STAGES ?=
+
+.PHONY: reports clock-report-port clock-report-tile area-report-port area-report-tile reports-selftest
+
+# Every report runs; the target fails at the end if any did
+reports:
+	@status=0; for target in clock-report-port area-report-port clock-report-tile area-report-tile; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "$$target FAILED"; }; \
+	done; exit $$status
+
+# One session for each mode; the second mode runs even if the first fails
+define clock_report
+	@mkdir -p $(REPORTS)/$(1)
+	@status=0; for mode in $(REPORT_MODES); do \
+	  CLOCK_LEVEL=$(1) CLOCK_MODE=$$mode CLOCK_DB=$(2) $(3) scripts/clock_trees.tcl \
+	    > $(REPORTS)/$(1)/clock_trees_$$mode.log 2>&1 || status=1; \
+	  if [ -f $(REPORTS)/$(1)/clock_trees_$$mode.txt ]; then cat $(REPORTS)/$(1)/clock_trees_$$mode.txt; \
+	  else tail -20 $(REPORTS)/$(1)/clock_trees_$$mode.log; fi; \
+	done; exit $$status
+endef
+
+clock-report-port:
+	$(call clock_report,sms_port,$(PORT_FINAL),openroad -no_init -exit)
+
+clock-report-tile:
+	$(call clock_report,sms_tile,$(TILE_FINAL),sta -threads 4 -no_splash -no_init -exit)
+
+# The report is printed whether it passes or not
+define area_report
+	@mkdir -p $(REPORTS)/$(1)
+	@status=0; openroad -python -exit scripts/area_shares.py --level $(1) --out $(REPORTS)/$(1)/area_shares.txt $(2) \
+	  > $(REPORTS)/$(1)/area_shares.log 2>&1 || status=1; \
+	if [ -f $(REPORTS)/$(1)/area_shares.txt ]; then cat $(REPORTS)/$(1)/area_shares.txt; \
+	else tail -20 $(REPORTS)/$(1)/area_shares.log; fi; exit $$status
+endef
+
+area-report-port:
+	$(call area_report,sms_port,--db $(PORT_FINAL) --floorplan $(BUILD)/sms_port/floorplan.odb $(PORT_HOLD_STAGES))
+
+area-report-tile:
+	$(call area_report,sms_tile,--db $(TILE_FINAL) $(TILE_HOLD_STAGES))
+
+reports-selftest:
+	python3 scripts/clock_area_selftest.py --cases tests/cases/reports --work $(REPORTS)/selftest
