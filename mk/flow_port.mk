@@ -104,10 +104,10 @@ $(PORT_BUILD)/final.def $(PORT_BUILD)/final.v $(PORT_BUILD)/final.spef: $(PORT_B
 
 # GDS: the kit's RVT cells and the SLVT clock cells under the routed top
 $(PORT_BUILD)/gds.inputs: $(PORT_BUILD)/final.def port-force
-	$(call port_hash_inputs,$(PORT_BUILD)/final.def flow/$(PORT)/finish.py,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+	$(call port_hash_inputs,$(PORT_BUILD)/final.def flow/common/finish.py,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
 
 $(PORT_BUILD)/final.gds: $(PORT_BUILD)/gds.inputs
-	$(PYTHON_EXE) flow/$(PORT)/finish.py --top $(PORT) --def $(PORT_BUILD)/final.def \
+	$(PYTHON_EXE) flow/common/finish.py --top $(PORT) --def $(PORT_BUILD)/final.def \
 	  --lef $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --gds $(foreach vt,R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --out $@ > $(PORT_BUILD)/finish.log 2>&1 || { tail -20 $(PORT_BUILD)/finish.log; exit 1; }
 	@tail -1 $(PORT_BUILD)/finish.log

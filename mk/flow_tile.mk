@@ -12,13 +12,19 @@ TILE_ENV := DESIGN_SETUP=$(TILE_SETUP) TMPDIR=/tmp
 TILE_PORT_VIEWS := $(wildcard $(BUILD)/sms_port/abstract/sms_port.lef $(BUILD)/sms_port/abstract/sms_port_func_*.lib)
 TILE_PORT_LEF := $(if $(TILE_PORT_VIEWS),,$(TILE_BUILD)/sms_port_outline.lef)
 
-.PHONY: synth-tile floorplan-tile pdn-tile place-tile route-tile timing-tile early-tile clean-tile tile-force
+.PHONY: synth-tile floorplan-tile pdn-tile place-tile congestion-tile timing-tile early-tile clean-tile tile-force
+.PHONY: cts-tile grt-tile route-tile gds-tile final-picture-tile
 synth-tile: $(TILE_BUILD)/synth.v
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 pdn-tile: $(TILE_BUILD)/pdn.odb
 place-tile: $(TILE_BUILD)/place.odb
-route-tile: $(TILE_BUILD)/route.odb
+congestion-tile: $(TILE_BUILD)/congestion.odb
 timing-tile: $(TILE_BUILD)/timing_func_SS.rpt
+cts-tile: $(TILE_BUILD)/clock.odb
+grt-tile: $(TILE_BUILD)/global_route.odb
+route-tile: $(TILE_BUILD)/final.odb
+gds-tile: $(TILE_BUILD)/final.gds
+final-picture-tile: $(TILE_BUILD)/final.png
 
 # A stage reruns when the content of its inputs changes, not their dates. Its .inputs file holds
 # the inputs' hashes and the tools' versions, and is rewritten only when that list changes.
@@ -72,13 +78,72 @@ $(TILE_BUILD)/place.odb: $(TILE_BUILD)/place.inputs
 	$(call tile_openroad,openroad,flow/$(TILE)/place.tcl,$(TILE_BUILD)/place.log)
 	@grep -E '^(check_setup|macros|supplies):' $(TILE_BUILD)/place.log
 
-# Global route for the congestion report, with the placement and congestion pictures
-$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/place.odb tile-force
-	$(call tile_hash_inputs,$(TILE_BUILD)/place.odb flow/$(TILE)/route.tcl constraints/$(TILE)_func.sdc $(TILE_STAGE),openroad -version)
+# Global route of the placement for the congestion report, with the placement and congestion pictures
+$(TILE_BUILD)/congestion.inputs: $(TILE_BUILD)/place.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/place.odb flow/$(TILE)/congestion.tcl constraints/$(TILE)_func.sdc $(TILE_STAGE),openroad -version)
 
-$(TILE_BUILD)/route.odb: $(TILE_BUILD)/route.inputs
-	$(call tile_openroad,QT_QPA_PLATFORM=offscreen openroad -gui,flow/$(TILE)/route.tcl,$(TILE_BUILD)/route.log)
+$(TILE_BUILD)/congestion.odb: $(TILE_BUILD)/congestion.inputs
+	$(call tile_openroad,QT_QPA_PLATFORM=offscreen openroad -gui,flow/$(TILE)/congestion.tcl,$(TILE_BUILD)/congestion.log)
 	@grep -E 'GRT-0096|Total' $(TILE_BUILD)/route_usage.rpt | tail -3
+
+# Clock trees and repair in the functional mode, then hold repair in shift
+$(TILE_BUILD)/clock.inputs: $(TILE_BUILD)/place.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/place.odb flow/$(TILE)/clock.tcl flow/$(TILE)/clock_shift.tcl constraints/$(TILE)_func.sdc constraints/$(TILE)_shift.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/clock.odb: $(TILE_BUILD)/clock.inputs
+	$(call tile_openroad,openroad,flow/$(TILE)/clock.tcl,$(TILE_BUILD)/clock.log)
+	$(call tile_openroad,openroad,flow/$(TILE)/clock_shift.tcl,$(TILE_BUILD)/clock_shift.log)
+	@cat $(TILE_BUILD)/clock_summary.txt $(TILE_BUILD)/clock_trees.txt $(TILE_BUILD)/clock_shift_summary.txt $(TILE_BUILD)/clock_shift_hold.txt
+
+# Global route with repair
+$(TILE_BUILD)/global_route.inputs: $(TILE_BUILD)/clock.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/clock.odb flow/$(TILE)/global_route.tcl constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/global_route.inputs
+	$(call tile_openroad,openroad,flow/$(TILE)/global_route.tcl,$(TILE_BUILD)/global_route.log)
+	@grep -h "overflow after" $(TILE_BUILD)/global_route.log | tail -1
+	@cat $(TILE_BUILD)/global_route_summary.txt $(TILE_BUILD)/global_route_trees.txt $(TILE_BUILD)/global_route_hold.txt
+
+# Detailed route, saved before fill
+$(TILE_BUILD)/route.inputs: $(TILE_BUILD)/global_route.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/global_route.odb flow/$(TILE)/route.tcl constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.inputs
+	$(call tile_openroad,openroad,flow/$(TILE)/route.tcl,$(TILE_BUILD)/route.log)
+	@grep -h router_violations $(TILE_BUILD)/route.log
+
+# Fill, the final database, DEF, netlist and SPEF
+$(TILE_BUILD)/final.inputs: $(TILE_BUILD)/routed.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/routed.odb flow/$(TILE)/final.tcl constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/final.odb: $(TILE_BUILD)/final.inputs
+	$(call tile_openroad,openroad,flow/$(TILE)/final.tcl,$(TILE_BUILD)/final.log)
+	@cat $(TILE_BUILD)/route_summary.txt $(TILE_BUILD)/route_trees.txt $(TILE_BUILD)/route_hold.txt
+
+$(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_BUILD)/final.odb
+	@test -f $@
+
+# GDS: the kit's cells and the routed partition under the routed top. The SRAMs have no layout
+# in the kit and stay empty cells, to be replaced at chip assembly.
+TILE_ASAP7 := $(FLOW_HOME)/platforms/asap7
+$(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.def $(BUILD)/sms_port/final.gds tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/final.def $(BUILD)/sms_port/final.gds $(BUILD)/sms_port/abstract/sms_port.lef flow/common/finish.py,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
+
+$(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
+	$(PYTHON_EXE) flow/common/finish.py --top $(TILE) --def $(TILE_BUILD)/final.def \
+	  --lef $(TILE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TILE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(TILE_ASAP7)/lef/fakeram_256x64.lef $(TILE_ASAP7)/lef/fakeregfile_64x64.lef $(BUILD)/sms_port/abstract/sms_port.lef \
+	  --gds $(foreach vt,L R SL,$(TILE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --block-gds $(BUILD)/sms_port/final.gds \
+	  --allow-empty 'fake.*' --out $@ > $(TILE_BUILD)/finish.log 2>&1 || { tail -20 $(TILE_BUILD)/finish.log; exit 1; }
+	@tail -1 $(TILE_BUILD)/finish.log
+
+# Layout picture of the routed tile
+$(TILE_BUILD)/final_picture.inputs: $(TILE_BUILD)/final.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/final.odb flow/common/picture.tcl flow/common/openroad.tcl,openroad -version)
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final_picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TILE_BUILD)/final.odb PICTURE_PNG=$@ timeout 900 \
+	  openroad -gui -no_init -exit flow/common/picture.tcl > $(TILE_BUILD)/final_picture.log 2>&1 || { tail -5 $(TILE_BUILD)/final_picture.log; exit 1; }
 
 # Timing of the placed tile at SS in the functional mode
 $(TILE_BUILD)/timing.inputs: $(TILE_BUILD)/place.odb tile-force

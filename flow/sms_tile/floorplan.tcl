@@ -8,18 +8,22 @@ link_design $top
 read_constraints constraints/sms_tile_func.sdc
 
 # Die and rows. The partition origins step by a multiple of 0.144 um, the common pitch of M3 and
-# M5, so that every copy has its pins on the tile's tracks; the gaps come out 8.016 um. The north
-# row's origin sits on a multiple of 0.192 um, the common pitch of M4 and M6, for the same
-# reason. Rows cover the central strip only: the gaps between partitions carry nothing but
-# clock entries.
+# M5, so that every copy has its pins on the tile's tracks; the gaps come out 8.016 um. The row
+# origins sit on multiples of 0.192 um, the common pitch of M4 and M6, for the same reason. Rows
+# cover the central strip only: the gaps between partitions carry nothing but clock entries.
+# A partition flush with the tile edge leaves its port_clk pin, and the west column's scan pins,
+# with no way in from the top, so a narrow channel runs round the outside of the rows.
 set pin_grid 0.144
-set column_pitch [expr {$pin_grid * ceil(($port_width + $port_gap) / $pin_grid - 1e-6)}]
-set tile_width [expr {3 * $column_pitch + $port_width}]
 set row_grid 0.192
-set tile_height [expr {$port_height + $row_grid * ceil(($port_height + $strip_height) / $row_grid - 1e-6)}]
+set edge_x [expr {$pin_grid * ceil($edge_channel / $pin_grid - 1e-6)}]
+set edge_y [expr {$row_grid * ceil($edge_channel / $row_grid - 1e-6)}]
+set column_pitch [expr {$pin_grid * ceil(($port_width + $port_gap) / $pin_grid - 1e-6)}]
+set tile_width [expr {2 * $edge_x + 3 * $column_pitch + $port_width}]
+set north_y [expr {$edge_y + $row_grid * ceil(($port_height + $strip_height) / $row_grid - 1e-6)}]
+set tile_height [expr {$north_y + $port_height + $edge_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $tile_width $tile_height] \
-  -core_area [list 0 $port_height $tile_width [expr {$tile_height - $port_height}]]
+  -core_area [list 0 [expr {$edge_y + $port_height}] $tile_width $north_y]
 source $platform_dir/openRoad/make_tracks.tcl
 
 set block [ord::get_db_block]
@@ -60,11 +64,11 @@ if {[dict size $partitions] != 8} {
   utl::error FLW 811 "[dict size $partitions] sms_port instances, 8 expected"
 }
 dict for {index inst} $partitions {
-  set x [expr {($index % 4) * $column_pitch}]
+  set x [expr {$edge_x + ($index % 4) * $column_pitch}]
   if {$index < 4} {
-    place_fixed $inst $x [expr {$tile_height - $port_height}] R0
+    place_fixed $inst $x $north_y R0
   } else {
-    place_fixed $inst $x 0 MX
+    place_fixed $inst $x $edge_y MX
   }
 }
 
@@ -83,7 +87,7 @@ set strip_middle [expr {$tile_height / 2}]
 set m4_pitch 0.048
 set bank_y [expr {$m4_pitch * round(($strip_middle - $bank_height / 2) / $m4_pitch)}]
 dict for {index inst} $banks {
-  set anchor [expr {(2 * ($index / 8) + 1) * $column_pitch}]
+  set anchor [expr {$edge_x + (2 * ($index / 8) + 1) * $column_pitch}]
   place_fixed $inst [expr {$anchor + ($index % 8 - 4) * $bank_pitch}] $bank_y R0
 }
 
@@ -96,14 +100,16 @@ set queue_ram [lindex $queue_rams 0]
 set ram_master [$queue_ram getMaster]
 set ram_width [expr {double([$ram_master getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master getHeight]) / $dbu}]
-set centre_west [expr {$column_pitch + 3 * $bank_pitch + $bank_width}]
-set centre_east [expr {3 * $column_pitch - 4 * $bank_pitch - $bank_channel}]
+set centre_west [expr {$edge_x + $column_pitch + 3 * $bank_pitch + $bank_width}]
+set centre_east [expr {$edge_x + 3 * $column_pitch - 4 * $bank_pitch - $bank_channel}]
 place_fixed $queue_ram [expr {($centre_west + $centre_east - $ram_width) / 2}] \
   [expr {$m4_pitch * round(($strip_middle - $ram_height / 2) / $m4_pitch)}] R0
 
-# Link pins. A port that joins one partition pin and nothing else, where that pin lies on the die
-# edge, is placed on it: the partition is flush with the tile edge there, so the shapes meet.
+# Link pins. A port that joins one partition pin and nothing else, where that pin faces the die
+# edge across the outer channel, is placed on the die edge straight across from it.
 set die [$block getDieArea]
+set reach_x [expr {round(($edge_x + 0.01) * $dbu)}]
+set reach_y [expr {round(($edge_y + 0.01) * $dbu)}]
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -111,12 +117,22 @@ foreach bterm [$block getBTerms] {
   set iterm [lindex [$net getITerms] 0]
   if {[[[$iterm getInst] getMaster] getName] ne "sms_port"} continue
   set box [$iterm getBBox]
-  if {[$box xMin] > [$die xMin] && [$box yMin] > [$die yMin] &&
-      [$box xMax] < [$die xMax] && [$box yMax] < [$die yMax]} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {[$box yMax] >= [$die yMax] - $reach_y} {
+    set y [expr {double([$die yMax]) / $dbu}]
+  } elseif {[$box yMin] <= [$die yMin] + $reach_y} {
+    set y [expr {double([$die yMin]) / $dbu}]
+  } elseif {[$box xMin] <= [$die xMin] + $reach_x} {
+    set x [expr {double([$die xMin]) / $dbu}]
+  } elseif {[$box xMax] >= [$die xMax] - $reach_x} {
+    set x [expr {double([$die xMax]) / $dbu}]
+  } else {
+    continue
+  }
   set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
   place_pin -pin_name [$bterm getName] -layer [[$shape getTechLayer] getName] \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -location [list $x $y] \
     -pin_size [list [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
   lappend placed [$bterm getName]
 }
@@ -128,13 +144,13 @@ set gap_pins [dict create north,1 {core_clk core_rst_n}]
 dict for {index inst} $partitions {
   set box [[$inst findITerm port_clk] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set gap [expr {max(0, min(2, round($x / $column_pitch) - 1))}]
+  set gap [expr {max(0, min(2, round(($x - $edge_x) / $column_pitch) - 1))}]
   dict lappend gap_pins [expr {$index < 4 ? "north" : "south"}],$gap port${index}_clk
 }
 set pin_spacing 0.96
 dict for {key names} $gap_pins {
   lassign [split $key ,] edge gap
-  set centre [expr {($gap + 1) * $column_pitch - $port_gap / 2}]
+  set centre [expr {$edge_x + ($gap + 1) * $column_pitch - $port_gap / 2}]
   set y [expr {$edge eq "north" ? $tile_height - 0.1 : 0.1}]
   set x [expr {$centre - ([llength $names] - 1) * $pin_spacing / 2}]
   foreach name $names {
@@ -156,7 +172,7 @@ foreach pattern {cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ac
   }
   lappend west_pins {*}[lsort -dictionary $names]
 }
-place_pin_row [lreverse $west_pins] left M4 [expr {$port_height + 2}] [expr {$tile_height - $port_height - 2}]
+place_pin_row [lreverse $west_pins] left M4 [expr {$edge_y + $port_height + 2}] [expr {$north_y - 2}]
 lappend placed {*}$west_pins
 
 foreach bterm [$block getBTerms] {

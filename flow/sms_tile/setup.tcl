@@ -28,9 +28,14 @@ set port_gap 8.0
 # The crossbar and the read bus overflowed a 150 um strip at global route (M2, M4 and M6)
 set strip_height 200.0
 set bank_channel 10.0
+set edge_channel 2.0
 
 # Placement
 set place_density 0.55
+
+# Clock trees
+set clock_vt LVT
+set clock_layers M4-M7
 
 # Routing
 set min_routing_layer M2

@@ -1,6 +1,7 @@
-"""Stream the routed sms_port to GDS with the platform's KLayout technology, the cells as instances."""
+"""Stream a routed level to GDS with the platform's KLayout technology, the cells as instances."""
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -10,7 +11,9 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--block-gds", nargs="*", default=[], help="GDS of hardened blocks placed in this level")
 parser.add_argument("--out", required=True)
+parser.add_argument("--allow-empty", default=None, help="cells with no layout of their own (a regular expression)")
 args = parser.parse_args()
 
 # The .lyt names its LEF relative to the DEF's folder, so the LEF files are given outright
@@ -33,6 +36,13 @@ for cell in layout.each_cell():
 for path in args.gds:
     layout.read(path)
 
+# A hardened block's GDS holds the kit's cells again, identical, so its cells replace the ones
+# already read rather than adding shapes to them
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in args.block_gds:
+    layout.read(path, block_options)
+
 # The top and what it places, without the rest of the kit's library
 streamed = db.Layout()
 streamed.dbu = layout.dbu
@@ -42,7 +52,10 @@ streamed_top.copy_tree(top)
 errors = []
 for cell in streamed.each_cell():
     if cell.is_empty():
-        errors.append(f"cell {cell.name} has no layout")
+        if args.allow_empty and re.fullmatch(args.allow_empty, cell.name):
+            print(f"finish: cell {cell.name} has no layout and stays an empty placeholder")
+        else:
+            errors.append(f"cell {cell.name} has no layout")
     elif cell.name != args.top and cell.parent_cells() == 0:
         errors.append(f"cell {cell.name} is placed nowhere")
 for error in errors:
