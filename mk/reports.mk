@@ -7,9 +7,9 @@ TILE_FINAL ?= $(BUILD)/sms_tile/final.odb
 # func again at global route
 PORT_HOLD_STAGES := --before $(BUILD)/sms_port/place.odb --stage func:$(BUILD)/sms_port/clock_func.odb \
   --stage shift:$(BUILD)/sms_port/clock.odb --stage func:$(BUILD)/sms_port/global_route.odb
-# The tile's flow has no hold repair stage yet. Its databases go here, as for the partition,
-# once it has.
-TILE_HOLD_STAGES ?=
+# The tile's flow repairs hold at the same stages and names its databases alike
+TILE_HOLD_STAGES ?= --before $(BUILD)/sms_tile/place.odb --stage func:$(BUILD)/sms_tile/clock_func.odb \
+  --stage shift:$(BUILD)/sms_tile/clock.odb --stage func:$(BUILD)/sms_tile/global_route.odb
 
 .PHONY: reports clock-report-port clock-report-tile area-report-port area-report-tile reports-selftest
 
