@@ -10,3 +10,7 @@ tile_place_1,sms_tile,global_route,af0304b,,,,100529,,,21305,runs/tile_place_1.r
 tile_place_2,sms_tile,place,e476909,58.1,0,,,,,21305,runs/tile_place_2.rst
 tile_place_3,sms_tile,place,f442c58,3.1,0,,,,5140.4,43439,runs/tile_place_3.rst
 tile_place_3,sms_tile,global_route,f442c58,,,,1743,,5140.4,43439,runs/tile_place_3.rst
+port_route_1,sms_port,route,0a308c9,27.2,0,3.4,0,0,5414.0,,runs/port_route_1.rst
+port_route_1,sms_port,signoff,0a308c9,29.7,0,2.9,0,0,5414.0,,runs/port_route_1.rst
+port_route_2,sms_port,route,8b22af7,16.0,0,6.5,0,0,5625.0,,runs/port_route_2.rst
+port_route_2,sms_port,signoff,8b22af7,16.0,0,3.8,0,0,5625.0,,runs/port_route_2.rst

@@ -1,0 +1,17 @@
+# Every level from its RTL to GDS, the sign-off runs and the project's own checks (hours)
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff build-port build-tile signoff-port signoff-tile
+signoff:
+	scripts/run_checks.sh build-port signoff-port build-tile signoff-tile \
+	  reports flat-timing scan-shift reset-unknowns
+
+build-port: gds-port abstract-port final-picture-port
+
+build-tile: gds-tile final-picture-tile
+
+signoff-port:
+	signoff run signoff/sms_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/sms_port
+
+signoff-tile:
+	signoff run signoff/sms_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/sms_tile
