@@ -31,6 +31,6 @@ and +3.8 ps in sign-off's, so the margin bought about 1 ps at sign-off and 527 h
 port tree's latest flop moved 10 ps later because its root is now on the inner edge, 70 um from the
 link logic. The figures were written to runs/signoff.csv by ``--record``.
 
-Not run: the project's own clock and area reports were run on this database by their own
-targets (``make reports``), and report a utilization of 59.2% of the core after routing against
-the 52% that sized the outline at the floorplan (51.97% there).
+The project's own area report (``make reports``) gives a utilization of 59.2% of the core after
+routing, against the 52% that sized the outline at the floorplan (51.97% there), so that item of
+the own report fails and is listed as open.

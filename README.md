@@ -25,39 +25,39 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +7.5 ps at global route | +3.1 ps at placement (ideal clocks) | port_clock_1, tile_place_3 |
-| hold at FF | slack >= 0 | +3.7 ps at global route | not measured yet | port_clock_1 |
+| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | +3.1 ps at placement (ideal clocks) | port_route_2, tile_place_3 |
+| hold at FF | slack >= 0 | +3.8 ps signed off | not measured yet | port_route_2 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | bench run test=workload, commit d4a281c |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 21,280 synthesized (top's own logic) | port_place_3, port_clock_1, tile_place_3 |
-| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% | 587.5 x 342.6 um (200 um strip) | port_place_2, tile_place_3 |
-| core_clk insertion | <= 595 ps from the tile root (255 ps inside) | latest flop 219 ps | not measured yet | port_clock_1 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 30.6 ps | not measured yet | port_clock_1 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 135 ps, 32 ps | not measured yet | port_clock_1 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 3.3% in func | not measured yet | port_clock_1 (shift not measured) |
-| SLVT cells | <= 35% | 6.1% | not measured yet | port_clock_1 |
+| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 59.2% routed | 587.5 x 342.6 um (200 um strip) | port_place_2, port_route_2 |
+| core_clk insertion | <= 595 ps from the tile root (255 ps inside) | latest flop 203.9 ps | not measured yet | port_route_2 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | not measured yet | port_route_2 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | not measured yet | port_route_2 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | not measured yet | port_route_2, own area report |
+| SLVT cells | <= 35% | 5.6% of cells | not measured yet | port_route_2, own area report |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks | tile_place_3 (check-floorplan-tile) |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
 | global-route overflow | 0 | 0 | 1,743 (1,027 on the port clock nets) | port_clock_1, tile_place_3 |
-| static IR drop | <= 1.5% per level (3% in all) | not measured yet | not measured yet | |
+| static IR drop | <= 1.5% per level (3% in all) | passes sign-off's ir check | not measured yet | port_route_2 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
 
 
-Nothing is signed off yet: no level has been routed to GDS, and `signoff run` has only been run
-with `--only` and `--early`. What passes today on every landing is the CI set below: the locked
-limits, the design description, all eleven bench runs on the RTL, mutants and coverage, the
-partition's flow through global placement, the early sign-off checks of both levels, and the
-floorplan and scan check of the placed partition.
+The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
+GDS in both modes (run port_route_2). The tile is not signed off and not routed yet. What passes
+on every landing is the CI set below: the locked limits, the design description, all eleven bench
+runs on the RTL, mutants and coverage, the partition's flow through global placement, the early
+sign-off checks of both levels, and the floorplan and scan check of the placed partition.
 
-Open: with the central strip widened from the planned 150 um to 200 um, the tile's global route
-still overflows by 1,743 (run tile_place_3), 1,027 of it on the eight port clock nets, which must
-reach the partitions' port_clk pins on their outer edges, flush with the tile edge. Those pins,
-and the scan_en and scan_mode pins of the two west partitions, have to move to the partitions'
-inner edge. The wider strip makes the die about 17% taller than planned. The partition's clock
-trees are built and its global route is clean. Detailed routing, GDS, extraction, IR drop, the
-whole sign-off run in both modes, flat timing across the hierarchy and the gate-level scan shift
-on final netlists are not done yet. Four mutants survive the bench; the reasons are in
-[doc/verification.rst](doc/verification.rst).
+Open: the tile's clock tree stage, global and detailed route, GDS and whole sign-off run, the
+flat timing and the own clock reports on the tile, and the scan shift and four-state reset
+simulations on the final netlists. The tile now has a 2 um channel round its partition rows and
+the partitions' port_clk pins are on their inner edge, which took the placed tile's global-route
+overflow from 1,743 to 412 (before that pin move). The tile's port clock inputs need hold delay
+on every link input: sign-off counts the link budget from the tile pin, since it skips the
+partitions' registers, while the partition pin's clock comes about 100 ps later at FF. The routed
+partition fills 59.2% of its core against the 52% that sized it. Four mutants survive the bench;
+the reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## Building and testing
 
