@@ -77,7 +77,9 @@ the routed partition are built by `make signoff`, not by CI. It runs, and counts
 | `synth-tile` | synthesis of the top with the partition as a black box |
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
-Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
+`make signoff` builds both levels from a clean checkout to GDS (the partition about 65 minutes on
+eight threads), runs `signoff run` on each and then the project's own checks; it is not yet
+complete for the tile. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
 shift and four-state reset simulations.
