@@ -108,3 +108,190 @@ in simulation and is not checked there.
 Gate-level simulation of the synthesized and final netlists (signoff's gatesim) has not been run
 yet, nor the scan shift and four-state reset simulations on final netlists. Both own simulations
 (``make scan-shift``, ``make reset-unknowns``) have passed on placed netlists.
+
+Own clock and area reports
+--------------------------
+
+Besides sign-off, we keep two short reports of our own that measure the routed levels against the
+budgets of the plan (sections Clock trees and Partition size and outline). They are no sign-off
+check. ``make reports`` runs all four of them, and each also has its own target:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - target
+     - what it reads and judges
+   * - ``make clock-report-port``
+     - ``build/sms_port/final.odb`` with its SPEF, in openroad; both clock trees in func and
+       shift at SS and FF
+   * - ``make clock-report-tile``
+     - the tile's ``final.v`` and the partition's ``final.v`` flat in sta, with the SPEF of both;
+       the core tree and the eight port trees in func and shift at SS and FF
+   * - ``make area-report-port``
+     - the partition's final database and its stage databases; hold buffers by mode, SLVT
+       share, utilization
+   * - ``make area-report-tile``
+     - the same for the tile's own cells
+   * - ``make reports-selftest``
+     - the bad cases in ``tests/cases/reports``, each of which must fail
+
+Every report is written under ``build/reports/<level>/`` (``clock_trees_<mode>.txt``, the slew at
+every tree pin in ``clock_trees_<mode>_slew.txt``, and ``area_shares.txt``). A report fails when a
+figure is over its limit, and also when anything it needs is missing or can't be measured: a
+database, a SPEF, a sink without a clock arrival, a tree driver without parasitics, or a clock
+port that reaches its registers through no buffer (no tree built).
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree is traced through the timing graph from its clock port, through buffers, inverters,
+clock gates and the tile's clock muxes, whatever the case analysis. Every pin with a clock-to-output
+arc that passes the clock no further is a sink, so flops, lockup latches and SRAM clock pins count
+and clock gates don't. In the partition this finds 8,396 core sinks and 687 port sinks, the same
+counts as the flow's own tree report. The arrival at a sink is the late (max) arrival with the SDC's
+5% derate, measured from the arrival at the tree's pin. Insertion is the latest of these and skew
+is their spread at one corner. The spread of the early arrivals is printed too, without a limit.
+Both corners are timed in one session, with the SPEF read once for each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - figure
+     - limit
+     - plan's Clock trees row
+   * - partition core tree, pin to latest sink
+     - 255 ps
+     - partition pin to its latest flop
+   * - partition core tree, skew
+     - 70 ps
+     - skew inside a partition (the budget, of the 80 ps limit)
+   * - port tree, pin to latest sink, and skew
+     - 350 ps, 80 ps
+     - each port tree
+   * - tile, core root to each partition's core_clk pin
+     - 310 ps
+     - root to each partition's core_clk pin
+   * - tile, core root to latest sink, flat
+     - 595 ps
+     - root to latest flop with derate
+   * - tile, core skew over every sink, flat
+     - 100 ps
+     - skew across the hierarchy
+
+At the tile, the core tree's limits inside each partition are the partition's, measured from the
+partition pin in the flat timing. The timer keeps no arrival on a hierarchical pin, so the pin's
+arrival is taken as the earliest arrival at the leaf pins that its net reaches first inside the
+partition. The arrival of a port clock at its partition pin is printed without a limit, since the
+plan gives none. In shift the tile's root is ``scan_clk``, and each tree keeps the sinks that its
+functional clock port reaches through the muxes.
+
+The installed OpenSTA keeps one SPEF for each corner, so a second ``read_spef -path`` replaces the
+first, and a net that crosses a partition pin stays half annotated when its halves come from two
+files. ``scripts/clock_flat_spef.py`` therefore merges the tile's SPEF with one copy of the
+partition's under each ``u_port<N>`` and joins the two halves of every net through a partition
+pin. We checked the merge by hand on a wrapper around one partition, with a near-zero top net and
+scan_en and scan_mode held at 0 as in func. Its flat timing put the latest core sink at 203.9 ps
+at SS, at the same flop as the partition's own report (partition of 24 December 11:32). That
+wrapper is not kept in the repository.
+
+In shift, the SDC holds scan_en at 1, and OpenSTA then passes no rising edge through a clock gate
+whose test enable is constant. In the partition 7,168 of the 8,396 core sinks get no clock arrival
+that way. The report counts them, then lifts the case analysis on scan_en and measures again. The
+gates are open in shift in any case, and the cells, wires and arcs of the tree are unchanged.
+
+No SDC of either level sets a maximum transition, so clock slew is reported at every tree pin
+without a limit. If an SDC sets ``set_max_transition``, the clock report fails until it applies
+the limit.
+
+Area
+~~~~
+
+The area report counts every standard cell of the level. Fillers (``CORE_SPACER``), taps
+(``CORE_WELLTAP``) and end caps are left out, as are macros, so the tile counts only its own cells
+and the partitions are judged in their own report. The SLVT share is the share of the cell count
+(35% at most). Utilization is the counted cell area over the core box less any macro in it, and is
+judged for the partition against its 52% outline target. The same figure on the floorplan database
+is printed beside it.
+
+Hold buffers are the cells named ``hold<N>``, which ``repair_timing -hold`` inserts. Their share of
+the cell area is judged against 8% in the partition and 10% at the tile, for both modes together.
+Each buffer is given to the mode of the first stage database that holds its name: func for
+``clock_func.odb`` (``clock.tcl``), shift for ``clock.odb`` (``clock_shift.tcl``) and func again
+for ``global_route.odb``. A buffer in the final database that no stage holds fails the report.
+The repair numbers new buffers upward within a session, but a later session can take a free lower
+number. The names are therefore trusted only while every stage's new indices lie above all earlier
+ones, and the stage databases must be older than each later one and than the final database.
+
+Results on the partition
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from ``make reports`` at commit 9ad7704, on ``build/sms_port/final.odb`` of
+24 December 11:32. Both modes gave the same clock figures, because the shift SDC puts scan_clk on
+the same pins with the same derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - SS
+     - FF
+     - limit
+     - result
+   * - core tree, pin to latest sink
+     - 203.9 ps
+     - 131.5 ps
+     - 255 ps
+     - pass
+   * - core tree, skew
+     - 26.1 ps
+     - 20.7 ps
+     - 70 ps
+     - pass
+   * - port tree, pin to latest sink
+     - 125.3 ps
+     - 80.6 ps
+     - 350 ps
+     - pass
+   * - port tree, skew
+     - 15.6 ps
+     - 12.9 ps
+     - 80 ps
+     - pass
+   * - worst clock slew, core and port trees
+     - 49.8 ps, 50.4 ps
+     - 38.1 ps, 30.7 ps
+     - none in the SDC
+     - reported
+   * - hold buffers, both modes (func 4.05%, shift 0.05%)
+     - 4.10%
+     -
+     - 8%
+     - pass
+   * - SLVT cells (1,690 of 30,094)
+     - 5.62%
+     -
+     - 35%
+     - pass
+   * - utilization (5,625 um2 of cells in 9,507 um2)
+     - 59.2%
+     -
+     - 52%
+     - fail
+
+The utilization was 52.0% on the floorplan database. Placement repair, the clock trees and setup
+and hold repair added the rest, so the routed partition is over its outline target. The hold buffers split
+into 729 from the functional repair after the tree, 37 from the shift repair and 2,397 from the
+functional repair at global route.
+
+Not run or not covered
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is not routed yet, so both tile reports fail with the message that its database is
+missing. The flat reading of the tile has been run only on the tile's synthesized netlist with a
+hand-written SPEF for the partition pins' nets, which checked the merge and the tracing across the
+partition pins but gave no tile figure. The SRAMs have a typical view only, which serves both
+corners at the tile. The sixteen bad cases of ``make reports-selftest`` all failed with their
+expected messages on the partition of 24 December 11:32.
