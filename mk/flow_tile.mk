@@ -42,7 +42,7 @@ define tile_openroad
 endef
 
 # Synthesis, with the partitions and SRAMs as black boxes
-$(TILE_BUILD)/synth.inputs: tile-force
+$(TILE_BUILD)/synth.inputs: $(TILE_PORT_LEF) tile-force
 	$(call tile_hash_inputs,$(TILE_RTL) design.json flow/common/synth.tcl flow/common/abc_speed.script $(TILE_COMMON) $(TILE_PORT_VIEWS),yosys -V)
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
