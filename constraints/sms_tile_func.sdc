@@ -63,11 +63,10 @@ set_output_delay {*}$outside -max 4000 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # Scan outputs. Nobody reads them outside test, but the chains' last flops still toggle them, so
-# they are held to settle within a core period. A tester reads them only in shift, on scan_clk.
-# With 100 ps kept for the outside, partition 5's chain end missed by 10 ps on its way to the
-# west edge at placement.
+# they are held to a core period with 100 ps left for the outside, the least that the
+# specification allows an output.
 set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # A partition chain that ends in its port domain reaches its scan output from another clock. Only
 # a tester reads scan_out, and only in shift, where it is timed on scan_clk against its 4.0 ns
