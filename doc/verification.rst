@@ -295,3 +295,139 @@ hand-written SPEF for the partition pins' nets, which checked the merge and the 
 partition pins but gave no tile figure. The SRAMs have a typical view only, which serves both
 corners at the tile. The sixteen bad cases of ``make reports-selftest`` all failed with their
 expected messages on the partition of 24 December 11:32.
+
+Flat timing
+-----------
+
+Signoff times the tile with each partition as its Liberty abstract. It therefore never sees a
+path inside a partition clocked through the top's tree, nor a boundary path with both halves of
+its wires extracted. We time the whole tile flat in OpenSTA with ``make flat-timing``
+(``scripts/flat_timing.tcl``, run by ``scripts/flat_timing.sh``). A session reads:
+
+* the tile's ``final.v`` and ``final.spef``
+* the partition's ``final.v``, and its ``final.spef`` once for each of ``u_port0`` to
+  ``u_port7`` with ``read_spef -path``
+* the platform's cell Liberty at the session's corner, for every flavour that the netlists use
+  (``corner_libs`` of ``flow/common/platform.tcl``)
+* the SRAM views that ``flow/sms_tile/abstracts.tcl`` names
+* the tile's SDC of the mode, with ``::clock_tree_built`` set as in the flow once the trees exist
+
+The parasitics are read a second time after the SDC, because the timer keeps the net models of
+the SDC's first clock-arrival query and a later load would not reach them. Each mode runs at SS
+and at FF in a session of its own. With both corners loaded, the clock arrivals that the SDC's
+port budgets rest on would mix the two corners. ``make flat-timing-port`` times the partition
+alone with its own two SDCs in the same way. The reports go to ``build/flat/sms_tile/`` and
+``build/flat/sms_port/``, one folder for each mode and corner, and ``summary.txt`` there collects
+the figures of every session.
+
+The SRAMs have a typical view only, so every figure on a path that starts or ends at a bank or
+at the queue RAM is an estimate at SS and FF alike, with the SDC's 10% derate on their arcs as
+the only allowance for the corner.
+
+A run fails when any session shows one of these:
+
+* a negative setup or hold slack at either corner, in the whole design or on a boundary path
+* a missing input, the tile's routed netlist and SPEF among them
+* an error in the tool's output, or a warning other than the black boxes made for fillers and
+  taps and OpenSTA's note that two asynchronous clocks have no common period
+* a driver with a load that lacks parasitics wholly or in part, as
+  ``report_parasitic_annotation`` counts them
+
+Drivers with no load need no parasitics. These are the dummy loads of the partition's clock
+trees and its unused inputs (796 drivers in the partition alone).
+
+Boundary paths are reported in three kinds: from a partition into the top, from the top into a
+partition, and from one partition into another. ``summary.txt`` gives the worst setup and hold
+path of each kind, and ``crossing_<kind>_<check>.txt`` the ten worst in full. For each partition
+we also give the worst hold on paths that start and end in it without leaving it, to set beside
+the partition's own figure. ``make flat-timing-selftest`` runs the cases in
+``tests/cases/flat``: six bad inputs (a core period of 94 ps, a hold uncertainty of 300 ps, a
+missing SPEF, a SPEF cut after 20,000 nets, a missing tile netlist and an SDC that names no
+port), each of which must fail with its own message, and the routed partition, which must pass.
+All seven behaved so at commit 3c77d1f.
+
+We read the tile's SPEF and the partition's eight times into one session and checked that the
+halves join. On the placed tile with a top SPEF estimated from the placement
+(``estimate_parasitics -placement -spef_file``), every partition kept its own parasitics after
+the later reads, no driver was partly annotated, and the top driver of ``u_port0/rd_data[5]``
+saw its load grow by the 2.1 fF of the partition's half of the net.
+
+Partition alone
+~~~~~~~~~~~~~~~
+
+The routed partition passes in both modes (``make flat-timing-port`` at commit 3c77d1f, on the
+partition whose ``route_summary.txt`` gives +16.0 ps setup and +6.5 ps hold). The total negative
+slack is zero in every session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - mode
+     - corner
+     - setup WNS
+     - hold WNS
+     - worst hold inside
+   * - func
+     - SS
+     - +16.0 ps
+     - +32.4 ps
+     - +41.0 ps
+   * - func
+     - FF
+     - +211.6 ps
+     - +7.5 ps
+     - +7.9 ps
+   * - shift
+     - SS
+     - +3418.1 ps
+     - +43.5 ps
+     - +48.6 ps
+   * - shift
+     - FF
+     - +3571.6 ps
+     - +3.8 ps
+     - +3.8 ps
+
+The setup figure equals the flow's, on the same path between two registers. The hold figure is
+1.0 ps better than the flow's +6.5 ps on the same path, from ``scan_in[0]`` to
+``u_egress.g_buffer[0].g_word[0].stored_reg[10]/SI``. The SDC places that input delay at the
+register nearest the clock's mean arrival (``at_mean_arrival``). The flow picks that register
+with SS and FF loaded together and before the SPEF is read, and we pick it at FF alone on the
+extracted parasitics, so the two runs take different registers, whose clocks arrive 1.0 ps apart
+at FF. On the partition's previous build the same choice moved the worst setup path, a scan
+output, by 2.5 ps (+27.2 ps in the flow against +29.7 ps here). The flow gives no routed figure
+for shift to compare with.
+
+The tile
+~~~~~~~~
+
+The tile's routed netlist and SPEF did not exist when this section was written. ``make
+flat-timing`` therefore fails with the message that the tile's files are missing, and no tile
+figure stands here yet.
+
+To try the script on the tile's structure we wrote the netlist of the placed tile
+(``build/sms_tile/place.odb``, by ``read_db`` and ``write_verilog``) and ran it with the routed
+partitions and no top SPEF (``scripts/flat_timing.sh --development``, which lets the top's nets go
+unannotated). The top had no clock tree yet, so a BUFx2 drove about 1,600 clock pins with a 7 ns
+slew, and none of these figures is a result. One finding carries over to the routed tile.
+
+The tile's functional SDC does not bound the crossings between ``core_clk`` and the port clocks
+inside the partitions. The partition's SDC bounds them by ``set_max_delay -ignore_clock_latency
+941`` and ``set_false_path -hold`` in both directions, and signoff never sees them, because the
+abstract hides them. Flat, OpenSTA times them between the nearest edges of the two clocks. In
+func at SS, 1,404 endpoints failed setup (worst -4064 ps, ``u_port0/u_egress_fifo`` into
+``u_port0/u_link_tx``) and 3,229 failed hold (worst -3509 ps, a scan lockup latch into a core
+flop). With the partition's four lines added to a copy of the tile's SDC, 592 fewer endpoints
+failed each way and the worst hold inside each partition rose to +3.1 ps at FF. What still
+failed there lay behind the missing top tree. That comparison ran on the partition's previous
+build. Until the tile's functional SDC carries these bounds, ``make flat-timing`` will fail in
+func whatever the layout. The shift mode has one clock and is not affected.
+
+Not run
+~~~~~~~
+
+The flat timing of the routed tile has not been run. Once ``build/sms_tile/final.v`` and
+``final.spef`` exist, ``make flat-timing`` runs it (four sessions of about ten minutes each). The
+flat run does not look for unconstrained endpoints, which the flow's stages check, and it does not
+compare the partition's Liberty views with the flat figures.
