@@ -43,6 +43,12 @@ set_input_delay {*}$outside -max 4000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+# With scan_en at 1 every scan flop takes its scan input, so no value of a functional input is
+# stored in shift, and their hold checks at the flops' D pins guard nothing. They were most of
+# the top's hold buffers in shift (about 4,500 on the link inputs alone, run tile_clock_6).
+# The shift simulation of the tile netlist (make scan-shift-tile) gives every functional input a
+# new random value each cycle and checks every chain bit by bit.
+set_false_path -hold -from $functional_inputs
 
 # Asynchronous resets. The synchronizers' outputs are forced released in scan mode, but their
 # first stages still sample the raw resets on scan_clk. One core period bounds them as in the

@@ -165,6 +165,7 @@ def shift(arguments):
 
     connections = []
     declarations = []
+    randomized = []
     for direction, name, width in ports:
         signal = f"port_{len(connections)}"
         vector = f"[{width - 1}:0] " if width > 1 else ""
@@ -179,7 +180,11 @@ def shift(arguments):
         elif name == "scan_in":
             value = "scan_in"
         else:
-            value = "'0"
+            # A functional input takes a new random value every cycle: in shift no register
+            # may store it (the shift SDC's hold exception on these inputs rests on that)
+            words = ", ".join(["$urandom"] * ((width + 31) // 32))
+            randomized.append(f"      {signal} = {width}'({{{words}}});")
+            continue
         declarations.append(f"  assign {signal} = {value};")
     scan_out = f"port_{[p[1] for p in ports].index('scan_out')}"
     bench = f"""// Written by scripts/gate_sim.py
@@ -199,6 +204,7 @@ module shift_bench;
     file = $fopen("{os.path.join(folder, 'response.txt')}", "w");
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
       scan_in = stimulus[cycle];
+{chr(10).join(randomized)}
       #5 clock = 1'b1;
       #5 clock = 1'b0;
       $fwrite(file, "%b\\n", {scan_out});
@@ -378,7 +384,14 @@ def selftest(arguments):
         "( u_link_tx.tx_last_reg SI ) ( PIN tx_valid ) ;", "( u_link_tx.tx_last_reg SI ) ;\n  - tx_valid ( PIN tx_valid ) ;")
     if undriven.count("tx_valid") != good_def.count("tx_valid") + 1:
         raise Failure("the tx_valid edit matches nothing in the case")
-    for name, text in (("good", good_def), ("skipped", broken), ("undriven", undriven)):
+    input_on_chain = good_def.replace(
+        "( u_ingress.count_reg QN ) ( u_port_regs.cfg_sel_reg SI )", "( u_ingress.count_reg QN )").replace(
+        "( PIN rx_data[0] ) ( u_link_rx.rx_valid_reg D ) ;",
+        "( PIN rx_data[0] ) ( u_link_rx.rx_valid_reg D ) ( u_port_regs.cfg_sel_reg SI ) ;")
+    if input_on_chain.count("cfg_sel_reg SI") != 1 or "rx_valid_reg D ) ( u_port_regs" not in input_on_chain:
+        raise Failure("the rx_data[0] edit matches nothing in the case")
+    for name, text in (("good", good_def), ("skipped", broken), ("undriven", undriven),
+                       ("input_on_chain", input_on_chain)):
         path = os.path.join(folder, f"{name}.def")
         with open(path, "w") as stream:
             stream.write(text)
@@ -399,6 +412,7 @@ def selftest(arguments):
         ("good netlist shifts", 0, ["shift", "--netlist", netlists["good"], "--chains", os.path.join(case, "scan_chains.txt")]),
         ("report one flop long", 1, ["shift", "--netlist", netlists["good"], "--chains", off_by_one]),
         ("chain skips a flop", 1, ["shift", "--netlist", netlists["skipped"], "--chains", os.path.join(case, "scan_chains.txt")]),
+        ("functional input reaches a chain", 1, ["shift", "--netlist", netlists["input_on_chain"], "--chains", os.path.join(case, "scan_chains.txt")]),
         ("reset known", 0, ["reset", "--netlist", netlists["good"]]),
         ("tx_valid undriven", 1, ["reset", "--netlist", netlists["undriven"]]),
     ]
