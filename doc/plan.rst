@@ -524,10 +524,20 @@ the core and cfg domains and the link flops' eight port domains with lockup latc
 way. Chain 2p+c is chain c of partition p
 on scan_in[2p+c] and scan_out[2p+c], and chains 16 and 17 are the top's.
 
-At three buffers a partition chain holds about 4,560 flops and a top chain about 1,700 (from a
-hand count of about 3,400 top flops), so a full load takes about 46 us at 10 ns. The flow stitches
-the chains, and a shift simulation through every chain checks them. Chain lengths are not measured
-yet.
+At three buffers a partition chain was estimated at about 4,560 flops and a top chain at about
+1,700 (from a hand count of about 3,400 top flops). The stitched chains hold 4,525 and 4,524 flops
+with one lockup latch each in the partition (run port_route_2), and 2,354 and 2,353 flops with nine
+lockup latches each at the top (run tile_place_5, with the link flops), so a full load takes
+about 45 us at 10 ns. The flow stitches the chains, and a shift simulation through every chain
+checks them.
+
+In shift the scan ports have 4.0 ns of input and output delay on scan_clk, and the functional
+ports keep that budget for setup. Their hold checks from the functional inputs are dropped in
+shift: with scan_en at 1 every scan flop takes its scan input, so no functional input's value is
+stored. The shift simulation gives every functional input a new random value each cycle and
+checks every chain bit by bit. With those checks in, the top's shift repair had added about 4,700
+hold buffers, most on the link inputs, whose flops take their clock about 100 ps after the mean
+of scan_clk's registers (run tile_clock_7).
 
 
 Protocol models
