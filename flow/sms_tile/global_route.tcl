@@ -2,11 +2,22 @@
 source flow/sms_tile/stage.tcl
 source flow/sms_tile/trees.tcl
 
+# The layer above the tile's top routing layer, given no capacity (below)
+set closing_layer M8
+
 read_stage_db $build_dir/clock.odb {SS FF}
 set ::clock_tree_built 1
 read_constraints constraints/sms_tile_func.sdc
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+# The global router shuts a layer over a hardened block when the layers on both sides of it are
+# closed: below by the block's obstructions (M1 to M6 over a partition) and above by the top of
+# the routing range. With M7 as the top layer it therefore gave M7 no capacity over the eight
+# partitions (3,370,133 M7 resources with M8 in range against 2,714,765 without), and the 13
+# nets that must cross a partition row were put on M3 and M5 over the partitions, whose
+# capacity there is zero (1,745 of the 1,759 overflow after the trees, run tile_route_1).
+# M8 is therefore in the router's range with its whole capacity taken off, so that no route uses
+# it; the detailed router stops at M7.
+set_routing_layers -signal $min_routing_layer-$closing_layer -clock $clock_layers
 set_wire_rc -clock -layer M5
 set_dont_use_cells
 set_dont_use [get_lib_cells *_ASAP7_75t_[vt_tag $clock_vt]]
@@ -47,6 +58,7 @@ proc global_route_step {name args} {
 }
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $closing_layer 1.0
 global_route_step first -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/congestion_first.rpt
 estimate_parasitics -global_routing

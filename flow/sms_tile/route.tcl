@@ -8,7 +8,10 @@ read_constraints constraints/sms_tile_func.sdc
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+# The global router had M8 in its range with no capacity (global_route.tcl); the detailed router
+# keeps to the tile's routing layers.
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
 set router_violations 0
 if {[file exists $build_dir/route_drc.rpt]} {
   set router_violations [regexp -all -line {^violation type} [exec cat $build_dir/route_drc.rpt]]
