@@ -142,7 +142,7 @@ Credit loop and egress FIFO depth
 ---------------------------------
 
 An output sends without a gap only if the refill of a freed egress buffer reaches the port before
-the port has sent everything it holds. We count the loop from the edge r at which the serializer
+the port has sent everything it holds. The loop is counted from the edge r at which the serializer
 writes flit 16 of a cell into the egress FIFO and sets the rd_credit flop.
 
 .. list-table::

@@ -1,7 +1,7 @@
 aude-sms verification
 =====================
 
-We verify the tile with one self-checking testbench (``sms_tile_tb``), written from the interface
+The tile is verified with one self-checking testbench (``sms_tile_tb``), written from the interface
 specification and run by Verilator under ``signoff run signoff/sms_tile.toml --only
 lock,design,bench,mutants,coverage`` on every landing. The partition is tested where it stands,
 through the same bench (``designs/sms_port.json`` names ``dut.u_port0``, and all eight copies are
@@ -79,7 +79,7 @@ when a cut was seen), and the corrected bench caught the mutant and passed (cuts
 8).
 
 Of 50 mutants drawn over the RTL, 45 were caught, one hung (which counts as caught) and four
-survive. We read the RTL for each survivor and found no short test that an output can show:
+survive. The RTL was read for each survivor, and no short test that an output can show was found:
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ yet, nor the scan shift and four-state reset simulations on final netlists. Both
 Own clock and area reports
 --------------------------
 
-Besides sign-off, we keep two short reports of our own that measure the routed levels against the
+Besides sign-off, the project keeps two short reports of its own that measure the routed levels against the
 budgets of the plan (sections Clock trees and Partition size and outline). They are no sign-off
 check. ``make reports`` runs all four of them, and each also has its own target:
 
@@ -199,11 +199,15 @@ partition. The arrival of a port clock at its partition pin is printed without a
 plan gives none. In shift the tile's root is ``scan_clk``, and each tree keeps the sinks that its
 functional clock port reaches through the muxes.
 
-The installed OpenSTA keeps one SPEF for each corner, so a second ``read_spef -path`` replaces the
-first, and a net that crosses a partition pin stays half annotated when its halves come from two
-files. ``scripts/clock_flat_spef.py`` therefore merges the tile's SPEF with one copy of the
-partition's under each ``u_port<N>`` and joins the two halves of every net through a partition
-pin. The merge was tried on a wrapper around one partition, with a near-zero top net and
+``scripts/clock_flat_spef.py`` merges the tile's SPEF with one copy of the partition's under each
+``u_port<N>``, joins the two halves of every net through a partition pin, and the clock report
+reads that one file. The script was written on the belief that the installed OpenSTA keeps one
+SPEF for each corner, so that a second ``read_spef -path`` would replace the first. That belief
+is wrong for OpenSTA 3.1.0: the probe in ``tests/probes/spef_path`` (one module placed twice, the
+same SPEF read under each instance with ``-path``) still shows 5.00 fF of wire on the first
+instance's net after the second read (run by hand on 24 December). The flat timing below reads
+the files one by one and found the halves of a boundary net joined. The merge is kept because the
+clock report was tried with it; the two ways have not been compared on the routed tile. The merge was tried on a wrapper around one partition, with a near-zero top net and
 scan_en and scan_mode held at 0 as in func. Its flat timing put the latest core sink at 203.9 ps
 at SS, at the same flop as the partition's own report (partition of 24 December 11:32). That
 wrapper is not kept in the repository.
@@ -313,7 +317,7 @@ Flat timing
 
 Signoff times the tile with each partition as its Liberty abstract. It therefore never sees a
 path inside a partition clocked through the top's tree, nor a boundary path with both halves of
-its wires extracted. We time the whole tile flat in OpenSTA with ``make flat-timing``
+its wires extracted. The whole tile is timed flat in OpenSTA with ``make flat-timing``
 (``scripts/flat_timing.tcl``, run by ``scripts/flat_timing.sh``). A session reads:
 
 * the tile's ``final.v`` and ``final.spef``
@@ -352,15 +356,15 @@ trees and its unused inputs (796 drivers in the partition alone).
 Boundary paths are reported in three kinds: from a partition into the top, from the top into a
 partition, and from one partition into another. ``summary.txt`` gives the worst setup and hold
 path of each kind, and ``crossing_<kind>_<check>.txt`` the ten worst in full. For each partition
-we also give the worst hold on paths that start and end in it without leaving it, to set beside
+the summary also gives the worst hold on paths that start and end in it without leaving it, to set beside
 the partition's own figure. ``make flat-timing-selftest`` runs the cases in
 ``tests/cases/flat``: six bad inputs (a core period of 94 ps, a hold uncertainty of 300 ps, a
 missing SPEF, a SPEF cut after 20,000 nets, a missing tile netlist and an SDC that names no
 port), each of which must fail with its own message, and the routed partition, which must pass.
 All seven behaved so at commit 3c77d1f.
 
-We read the tile's SPEF and the partition's eight times into one session and checked that the
-halves join. On the placed tile with a top SPEF estimated from the placement
+A session that read the tile's SPEF and the partition's eight times was checked for the joining
+of the halves. On the placed tile with a top SPEF estimated from the placement
 (``estimate_parasitics -placement -spef_file``), every partition kept its own parasitics after
 the later reads, no driver was partly annotated, and the top driver of ``u_port0/rd_data[5]``
 saw its load grow by the 2.1 fF of the partition's half of the net.
@@ -406,7 +410,7 @@ The setup figure equals the flow's, on the same path between two registers. The 
 1.0 ps better than the flow's +6.5 ps on the same path, from ``scan_in[0]`` to
 ``u_egress.g_buffer[0].g_word[0].stored_reg[10]/SI``. The SDC places that input delay at the
 register nearest the clock's mean arrival (``at_mean_arrival``). The flow picks that register
-with SS and FF loaded together and before the SPEF is read, and we pick it at FF alone on the
+with SS and FF loaded together and before the SPEF is read, and the clock report picks it at FF alone on the
 extracted parasitics, so the two runs take different registers, whose clocks arrive 1.0 ps apart
 at FF. On the partition's previous build the same choice moved the worst setup path, a scan
 output, by 2.5 ps (+27.2 ps in the flow against +29.7 ps here). The flow gives no routed figure

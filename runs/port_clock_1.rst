@@ -30,7 +30,7 @@ The long tree also cost setup: the only failing path ran from ``scan_in[1]``, wh
 counts from a core register near the mean arrival, into the SI pin of a port-domain FIFO flop
 under the crossing's 941 ps bound (-1.5 ps after repair, -6.9 ps at global route).
 
-Tree settings that we tried on the same placement, without repair, all stayed near 300 ps:
+Tree settings tried on the same placement, without repair, all stayed near 300 ps:
 
 ==========================================================  ==============  ============
 tree                                                        latest (ps)     skew (ps)

@@ -4,7 +4,7 @@ Partition placement: outline at 1:2
 The first placement (``port_place_1``) kept the partition 120 um wide, as the first floorplan of
 the tile assumed, and the measured cell area then gave an outline of about 1:1.4. The
 requirements ask for about 1:2 at 52% utilization, and the 120 um width was only a consequence of
-the tile's first estimate, so we now size the outline from the cell area and the aspect ratio.
+the tile's first estimate, so the flow now sizes the outline from the cell area and the aspect ratio.
 The tile grows to four partitions of 140.8 um and three 8 um gaps, about 587 um wide.
 
 ``make place-port abstract-port picture-port`` at commit bb53b9d (RTL of ea2259b), four threads,

@@ -67,8 +67,8 @@ in the 150 um strip. Each partition's 2,048 bus bits leave its inner edge in ban
 reach banks in all four columns, and the read register's 1,024 outputs reach eight partitions. The
 floorplan does not fence the crossbar's stages into the planned bands above and below the bank
 row, and nothing makes the read bus one trunk with taps, so the placer is free to let write bits
-cross the strip more than once and to fan the read bits out separately to each partition (we have
-not yet traced individual nets to confirm which of the two dominates). The overflow confirms the
+cross the strip more than once and to fan the read bits out separately to each partition (individual
+nets have not been traced yet to show which of the two dominates). The overflow confirms the
 design review's finding 9 at this floorplan: the strip needs its crossbar stages fenced into the
 bands and the read bus built as a trunk before the tile can be routed. An earlier version of this
 record said that a 200 um strip gave more overflow. That was wrong: the 124,530 overflow seen

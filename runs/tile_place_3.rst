@@ -1,8 +1,8 @@
 Tile placement and global route: a 200 um strip
 ===============================================
 
-Run tile_place_1 showed that the tile does not route with a 150 um strip. We measured the
-overflow at three strip heights on the same netlist and partition abstract, and the flow now keeps
+Run tile_place_1 showed that the tile does not route with a 150 um strip. The
+overflow was measured at three strip heights on the same netlist and partition abstract, and the flow now keeps
 200 um. ``make floorplan-tile pdn-tile place-tile timing-tile route-tile`` ran with the tile flow
 of commit f442c58 (whose only later edit is a comment in ``setup.tcl``) on the partition abstract
 of 140.778 x 71.28 um, four threads, in about 31 minutes, 20 of them in the global route with five
@@ -39,7 +39,7 @@ strip and placement                                     total     M2     M3     
    scan outputs.
 
 This disagrees with the remark in tile_place_1 that a 200 um strip on a scratch build gave more
-overflow. We have not repeated that scratch build, so we cannot say what differed.
+overflow. That scratch build has not been repeated, so what differed is not known.
 
 Routability-driven placement did not help at 150 um. It also cost 50 ps of slack.
 
