@@ -205,7 +205,7 @@ reads that one file. The script was written on the belief that the installed Ope
 SPEF for each corner, so that a second ``read_spef -path`` would replace the first. That belief
 is wrong for OpenSTA 3.1.0: the probe in ``tests/probes/spef_path`` (one module placed twice, the
 same SPEF read under each instance with ``-path``) still shows 5.00 fF of wire on the first
-instance's net after the second read (run by hand on 24 December). The flat timing below reads
+instance's net after the second read (run outside make on 24 December). The flat timing below reads
 the files one by one and found the halves of a boundary net joined. The merge is kept because the
 clock report was tried with it; the two ways have not been compared on the routed tile. The merge was tried on a wrapper around one partition, with a near-zero top net and
 scan_en and scan_mode held at 0 as in func. Its flat timing put the latest core sink at 203.9 ps
