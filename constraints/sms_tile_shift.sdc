@@ -35,19 +35,20 @@ set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# Functional ports. Every register behind them shifts on scan_clk now, and the tester drives and
-# samples them on that clock with the scan ports' budget.
-set functional_inputs [get_ports {port*_rx_* cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+# Functional outputs. Every register behind them shifts on scan_clk now, and the tester samples
+# them on that clock with the scan ports' budget.
 set functional_outputs [get_ports {port*_tx_* cfg_ack cfg_rdata[*]}]
-set_input_delay {*}$outside -max 4000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max 4000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
-# With scan_en at 1 every scan flop takes its scan input, so no value of a functional input is
-# stored in shift, and their hold checks at the flops' D pins guard nothing. They were most of
-# the top's hold buffers in shift (about 4,500 on the link inputs alone, run tile_clock_6).
-# The shift simulation of the tile netlist (make scan-shift-tile) gives every functional input a
-# new random value each cycle and checks every chain bit by bit.
+# Functional inputs. With scan_en at 1 every scan flop takes its scan input, so no value of a
+# functional input is stored in shift: the tester need not drive them on scan_clk, and they are
+# timed as asynchronous inputs, with a bound of the scan period less the scan ports' 4.0 ns and no
+# hold check. Clocked with a hold check, they took most of the top's hold buffers in shift (about
+# 4,500 on the link inputs alone, run tile_clock_6). The shift simulation of the tile netlist
+# (make scan-shift-tile) gives every functional input a new random value each cycle and checks
+# every chain bit by bit.
+set functional_inputs [get_ports {port*_rx_* cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_max_delay -ignore_clock_latency 6000 -from $functional_inputs
 set_false_path -hold -from $functional_inputs
 
 # Asynchronous resets. The synchronizers' outputs are forced released in scan mode, but their

@@ -42,3 +42,22 @@ setup WNS, SS                            --                   +337.3 ps
 
 The top's hold buffers are now under the 10% limit at this stage (func 6.50%, run tile_clock_6).
 The own area report on the routed tile has not run yet.
+
+Asynchronous functional inputs in shift
+---------------------------------------
+
+``signoff run signoff/sms_tile.toml --early`` on the synthesized tile then failed (CI's
+``early-tile`` step, on a clean clone of commit db4f072)::
+
+  FAIL  constrained  11 of 12 items passed, 62 s
+          fail port_hold: 578 ports are timed against a clock for setup, with hold cut (give an
+          asynchronous one a set_max_delay): cfg_addr[0], cfg_addr[10], ...
+
+Sign-off keeps the hold check of every clocked port. Since no register stores a functional input
+in shift, the shift SDC now times those inputs as asynchronous ones: no input delay on scan_clk,
+``set_max_delay -ignore_clock_latency 6000`` (the scan period less the scan ports' 4.0 ns) and
+``set_false_path -hold``. The sign-off configuration no longer gives them a shift budget; the
+functional outputs keep theirs. The early run then passes ``constrained`` (19 of 19 items) and
+``sdc`` (30 of 30). The shift stage run again with the new SDC on the same functional-stage
+database wrote a database byte for byte equal to this run's (setup +337.3 ps, hold +10.0 ps,
+6,180 hold buffers), so the later stages stand.

@@ -32,22 +32,22 @@ sdc = ["constraints/sms_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/sms_tile_shift.sdc"]
 
-# In shift every register behind the functional ports shifts on scan_clk, and the tester drives
-# and samples those ports on that clock with the scan ports' budget
-[[timing.port]]
-name = "port*_rx_*"
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-
+# In shift every register behind the functional outputs shifts on scan_clk, and the tester
+# samples those ports on that clock with the scan ports' budget. The functional inputs are
+# stored by no register in shift and are timed there as asynchronous inputs (the shift SDC).
 [[timing.port]]
 name = "port*_tx_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "cfg_*"
+name = "cfg_ack"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "cfg_rdata*"
+modes = ["shift"]
 output_ns = [0.0, 4.0]
 
 # Outside test the scan outputs carry nothing, but they toggle, so the functional mode holds them
