@@ -532,9 +532,9 @@ about 45 us at 10 ns. The flow stitches the chains, and a shift simulation throu
 checks them.
 
 In shift the scan ports have 4.0 ns of input and output delay on scan_clk, and the functional
-ports keep that budget for setup. Their hold checks from the functional inputs are dropped in
-shift: with scan_en at 1 every scan flop takes its scan input, so no functional input's value is
-stored. The shift simulation gives every functional input a new random value each cycle and
+outputs keep that budget. The functional inputs are timed as asynchronous inputs in shift, bounded
+by 6.0 ns (the scan period less the scan ports' budget) with no hold check: with scan_en at 1
+every scan flop takes its scan input, so no functional input's value is stored. The shift simulation gives every functional input a new random value each cycle and
 checks every chain bit by bit. With those checks in, the top's shift repair had added about 4,700
 hold buffers, most on the link inputs, whose flops take their clock about 100 ps after the mean
 of scan_clk's registers (run tile_clock_7).
