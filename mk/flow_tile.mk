@@ -105,7 +105,7 @@ $(TILE_BUILD)/clock.odb: $(TILE_BUILD)/clock.inputs
 
 # Global route with repair
 $(TILE_BUILD)/global_route.inputs: $(TILE_BUILD)/clock.odb tile-force
-	$(call tile_hash_inputs,$(TILE_BUILD)/clock.odb flow/$(TILE)/global_route.tcl $(TILE_TREES) constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+	$(call tile_hash_inputs,$(TILE_BUILD)/clock.odb flow/$(TILE)/global_route.tcl flow/$(TILE)/row_crossings.tcl $(TILE_TREES) constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
 
 $(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/global_route.inputs
 	$(call tile_openroad,openroad,flow/$(TILE)/global_route.tcl,$(TILE_BUILD)/global_route.log)

@@ -34,5 +34,54 @@ partitions and no route can use M8; the detailed router is held to M2 to M7 by
 requirements set. A diagnostic of two iterations with the fix, on the clock-stage database of run
 tile_clock_7, gave 7,168 overflow (M2 2,065, M4 2,617, M6 2,207), horizontal, along the
 partitions' inner edges in the strip and over the south row; that is the state before
-FastRoute's rip-up iterations, not a result. The stage with 30 iterations follows in this record
-once it has run.
+FastRoute's rip-up iterations, not a result.
+
+Second try: the clock trees' wider rule
+---------------------------------------
+
+The stage with that fix (30 iterations) was started on the clock-stage database of run
+tile_clock_7 and stopped by hand at iteration 23 of 30, about 75 minutes in, since it printed no
+overflow on the way and a diagnostic beside it showed that it could not end soon. The diagnostic
+(the same settings with four iterations) ended its iterations with overflow and then printed::
+
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_cfg_clock
+  [INFO GRT-0102] Start extra iteration 1/4
+  ...
+  [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_g_bank\[13\].u_bank.u_write_word_gate.gated_clk
+  [INFO GRT-0102] Start extra iteration 1/4
+
+The tree builder gives the upper nets of every clock tree a wider rule (102 nets at the tile),
+and while overflow is left, FastRoute drops the rule of one net and starts all its iterations
+again, once for each net: with 30 iterations a round that is hours. The stage now takes the 102
+nets off their wider rule before it routes, and writes a congestion report every five iterations.
+
+Third try: nets with no L-shaped route
+--------------------------------------
+
+The report after five iterations of a run with the wider rule dropped held 1,973 regions
+(the stage's ``congestion_first-5.rpt``, sorted by place and net by a short Python script, not kept):
+
+========================================  =========
+place                                     regions
+========================================  =========
+over south partitions 0 and 3 (y 39-54)   982
+strip                                     404
+over north partitions 1 and 2 (y 290)     532
+elsewhere                                 55
+========================================  =========
+
+Four nets took 984 regions: ``net73331``, ``net73330``, ``net71172`` and ``net71173``, each from a
+buffer beside partition 5's or 7's scan_out pin in a gap (x 151.1 and 447.8, y 39) to a repeater
+that placement had put beside the die edge at the same height (x 0.4 and 591.8), on the way to
+the scan_out pins on the strip's edges. ``scan_mode`` took 530: it joins the eight partitions'
+scan_mode pins, which lie on their west edges at mid-height. Over a partition only M7 is free,
+and it is vertical, so none of these nets has an L-shaped route, and the router left them across
+the partitions, where they can only overflow.
+
+Fix, in ``flow/sms_tile/row_crossings.tcl``, run by the stage before it routes: a two-pin net whose
+pins lie in one row's band with a partition between them has its end cell that no partition pin
+touches moved to the strip's edge (the four repeaters above), and a partition pin on a side edge
+whose net reaches more than 10 um from it gets a buffer at the strip's edge straight across from
+the pin, on a net of its own up the gap (26 pins: scan_mode of all eight partitions, five
+scan_en branches and thirteen scan_in and scan_out pins). After five iterations the report then
+held 520 regions, 469 of them in the strip and 43 over partitions, against 1,973.

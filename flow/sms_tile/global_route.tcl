@@ -57,10 +57,34 @@ proc global_route_step {name args} {
   }
 }
 
+# The tree builder gives the upper nets of each clock tree a wider rule (102 nets at the tile).
+# Where overflow is left after the congestion iterations, FastRoute drops one net's rule and starts
+# all its iterations again (GRT-0273), once for each net: with four iterations a round, a
+# diagnostic on the clock-stage database of run tile_clock_7 was still restarting after three
+# rounds, and with the stage's 30 a round would take over an hour. The trees' nets are therefore
+# routed on the default rule, as the router would leave them in the end.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "clock nets taken off their wider rule: $ndr_nets"
+
+# Nets that would cross a partition row sideways, where no horizontal layer is free
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/sms_tile/row_crossings.tcl
+if {[mend_row_crossings [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]] > 0} {
+  detailed_placement
+  check_placement -verbose
+}
+
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment $closing_layer 1.0
 global_route_step first -congestion_iterations 30 -allow_congestion -verbose \
-  -congestion_report_file $build_dir/congestion_first.rpt
+  -congestion_report_file $build_dir/congestion_first.rpt -congestion_report_iter_step 5
 estimate_parasitics -global_routing
 report_stage_timing global_route_first $build_dir SS FF
 
