@@ -26,7 +26,7 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
 | core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | +10.0 ps after the trees (estimate), not routed | port_route_2, tile_clock_6 |
-| hold at FF | slack >= 0 | +3.8 ps signed off | +8.7 ps func, +10.0 ps shift after the trees (estimates), not routed | port_route_2, tile_clock_6 |
+| hold at FF | slack >= 0 | +3.8 ps signed off | +8.7 ps func, +10.0 ps shift after the trees (estimates), not routed | port_route_2, tile_clock_6, tile_clock_7 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
@@ -34,11 +34,11 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | partition pins 401 ps, top registers up to 635 ps (estimates) | port_route_2, tile_clock_6 |
 | core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 270 ps across the top's registers (estimate) | port_route_2, tile_clock_6 |
 | port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | link flops 502 to 566 ps, skew 63.9 ps (port 0, estimate) | port_route_2, tile_clock_6 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 11.29% after the trees (func 6.50%; estimate), over the limit | port_route_2, tile_clock_6 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 7.05% after the trees (6,180 buffers; func 6.50%, shift 533 buffers; estimate) | port_route_2, tile_clock_7 |
 | SLVT cells | <= 35% | 5.6% of cells | not measured yet | port_route_2, own area report |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
-| global-route overflow | 0 | 0 | 1,814 at placement with the link flops in the 4 um channel (125,936 in the strip) | port_clock_1, tile_place_4, tile_place_5 |
+| global-route overflow | 0 | 0 | not measured after the trees: 520 overflow regions after five of 30 iterations with the row-crossing repair (1,973 without it); 1,814 at placement | port_clock_1, tile_place_5, tile_route_1 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | not measured yet | port_route_2, release_1 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
@@ -63,11 +63,17 @@ overflow fell to 1,814 (run tile_place_5), most of it on the port clock nets bef
 
 Open: the tile's global and detailed route, GDS and whole sign-off run in both modes, the flat
 timing and the own clock and area reports on the tile, and the scan shift and four-state reset
-simulations of the tile's final netlist; the RTL is not frozen. The items that the own reports
+simulations of the tile's final netlist. The items that the own reports
 fail stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
 sized it, the partitions' core_clk pins come at 401 ps against the plan's 310 ps, the top's
-registers spread over 270 ps, and the top's hold buffers take 11.29% of its cells. Four mutants survive the bench; the reasons are in
+registers spread over 270 ps, and the top's hold buffers took 7.05% of its cells at the clock stage, under the 10% limit (the routed figure is still to come). Four mutants survive the bench; the reasons are in
 [doc/verification.rst](doc/verification.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 020ccd9 (run record `runs/rtl_freeze.rst`): `rtl/`, `macros/` and
+`design.json` have not changed since. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit and run record.
 
 ## Building and testing
 
