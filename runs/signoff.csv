@@ -10,7 +10,7 @@ sms_port,exceptions,12
 sms_port,hold_slack_ns,0.003837
 sms_port,max_delays_ns,10.941
 sms_port,period_ns,0.941
-sms_port,power_mw,3.91523
+sms_port,power_mw,3.91508
 sms_port,setup_slack_ns,0.015957
 sms_port,synth_cells,25258
 sms_port,timed_endpoints,38746
