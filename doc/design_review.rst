@@ -105,8 +105,12 @@ run records.
        1,027 of it on the port clock nets to the partitions' outer edges. With the port_clk pins on
        the partitions' inner edge, a 4 um channel round the partition rows and the tile's link
        flops in it, the placed tile's overflow is 1,814 (run tile_place_5), most of the listed
-       regions on the port clock nets before their trees. The finding stays open until the tile's
-       global route after the clock trees is clean.
+       regions on the port clock nets before their trees. After the clock trees (run
+       tile_route_1), the strip's congestion clears under FastRoute's iterations: with M7 free over
+       the partitions, the clock trees' nets on the default rule and the nets that had no L-shaped
+       route past a partition mended, the overflow regions fell from 520 after five iterations to
+       122 after ten and 14 after fifteen, 13 of them in the strip. The finding stays open until
+       that global route ends clean.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.
