@@ -47,27 +47,30 @@ Figures marked as estimates rest on placement parasitics, the partition's abstra
 typical-only views.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
-GDS in both modes (run port_route_2), and `make signoff` from a clean clone rebuilt it to the same
-figures (run release_1). The tile is not signed off and not routed. What passes on every landing
-is the CI set below: the locked limits, the design description, all eleven bench runs on the RTL,
-mutants and coverage, the partition's flow through global placement, the early sign-off checks of
-both levels, and the floorplan and scan check of the placed partition with its bad cases.
+GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
+figures twice (runs release_1 and release_2). The tile is not signed off and not routed. What
+passes on every landing is the CI set below: the locked limits, the design description, all
+eleven bench runs on the RTL, mutants and coverage, the partition's flow through global
+placement, the early sign-off checks of both levels, and the floorplan and scan check of the
+placed partition with its bad cases.
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
 behind the clock mux and the partition's tree. The tile's clock trees meet hold in both modes
-after repair at placement parasitics (run tile_clock_6), though with more hold buffers than the
-10% limit. With the link flops in the strip, the tile's global route overflowed (run
-tile_place_4); in a 4 um channel between the die edge and the partitions the placed tile's
-overflow fell to 1,814 (run tile_place_5), most of it on the port clock nets before their trees.
+after repair at placement parasitics, with hold buffers at 7.05% of the top's cell area (run
+tile_clock_7). In shift the functional inputs are timed as asynchronous inputs, since no register
+stores them with scan_en at 1. The tile's global route after the trees needs M7 free over the
+partitions, the clock nets on the default rule, and the nets that had no L-shaped route past a
+partition mended; with those its overflow regions fell from 1,973 to 14 in 15 iterations (run
+tile_route_1), and the stage had not ended when this was written.
 
-Open: the tile's global and detailed route, GDS and whole sign-off run in both modes, the flat
-timing and the own clock and area reports on the tile, and the scan shift and four-state reset
-simulations of the tile's final netlist. The items that the own reports
-fail stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
-sized it, the partitions' core_clk pins come at 401 ps against the plan's 310 ps, the top's
-registers spread over 270 ps, and the top's hold buffers took 7.05% of its cells at the clock stage, under the 10% limit (the routed figure is still to come). Four mutants survive the bench; the reasons are in
-[doc/verification.rst](doc/verification.rst).
+Open: the end of the tile's global route, its detailed route, GDS and whole sign-off run in both
+modes, the flat timing and the own clock and area reports on the tile, and the scan shift and
+four-state reset simulations of the tile's final netlist. The items that the own reports fail
+stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
+sized it, the partitions' core_clk pins come at 401 ps against the plan's 310 ps, and the top's
+registers spread over 270 ps (estimates at the clock stage). Four mutants survive the bench; the
+reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## RTL freeze
 
