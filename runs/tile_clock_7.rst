@@ -61,3 +61,8 @@ functional outputs keep theirs. The early run then passes ``constrained`` (19 of
 ``sdc`` (30 of 30). The shift stage run again with the new SDC on the same functional-stage
 database wrote a database byte for byte equal to this run's (setup +337.3 ps, hold +10.0 ps,
 6,180 hold buffers), so the later stages stand.
+
+``signoff run signoff/sms_tile.toml --early build/sms_tile/clock.odb`` on this run's database, with
+the asynchronous functional inputs of shift, passed every check that an early run makes (lock,
+placement with 53,187 of 53,187 cells on a tapped row, exceptions, constrained 19 of 19, sdc 30
+of 30; ``SIGNOFF PARTIAL``, since an early run leaves the rest out).
