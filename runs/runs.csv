@@ -24,3 +24,4 @@ tile_place_4,sms_tile,global_route,2e8fd45,-347.7,,10.0,125936,,6305.5,,runs/til
 tile_place_5,sms_tile,place,235cd7a,,,,1814,,,,runs/tile_place_5.rst
 tile_clock_6,sms_tile,cts,235cd7a,10.0,0,8.7,,,6700.9,,runs/tile_clock_6.rst
 release_2,sms_port,signoff,db4f072,16.0,0,3.8,0,0,5625.0,,runs/release_2.rst
+tile_route_1,sms_tile,global_route,05eeed6,-1074.8,-238979.5,-154.4,0,,,,runs/tile_route_1.rst

@@ -85,3 +85,34 @@ whose net reaches more than 10 um from it gets a buffer at the strip's edge stra
 the pin, on a net of its own up the gap (26 pins: scan_mode of all eight partitions, five
 scan_en branches and thirteen scan_in and scan_out pins). After five iterations the report then
 held 520 regions, 469 of them in the strip and 43 over partitions, against 1,973.
+
+The stage with both fixes (commit 05eeed6, ``make grt-tile`` on the clock-stage database of run
+tile_clock_7, four threads) ended its first global route clean after 19 iterations::
+
+  [INFO GRT-0096] Final congestion report:
+  Total         17316427       7256689           41.91%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 4398476 um
+  [INFO GRT-0303] Global routing runtime = 01:32:29
+  overflow after first: M1 0 M2 0 M3 0 M4 0 M5 0 M6 0 M7 0 M8 0 Total 0
+
+=====================================  ==========  ==========  ==========  ==========
+congestion report after iteration      5           10          15          19 (end)
+=====================================  ==========  ==========  ==========  ==========
+overflow regions                       520         122         14          0
+=====================================  ==========  ==========  ==========  ==========
+
+M7 carries 13.4% of its capacity, M2 54.7%. Timing on the global route's parasitics, before the
+stage's repair (``global_route_first_summary.txt``, SS setup and FF hold):
+
+===========================  ==================
+figure                       value
+===========================  ==================
+setup WNS / TNS              -1,074.8 ps / -238,979.5 ps
+hold WNS / TNS               -154.4 ps / -11,402.4 ps
+===========================  ==================
+
+The worst setup paths run from the read register to the partitions' rd_data pins: the last
+repeater that placement gave ``u_port3/rd_data[68]`` (``place60962``, a BUFx3) drives 81.5 fF with
+432 ps of slew and takes 906 ps, and the pin's slew is 1,176 ps. The maze routing that cleared the
+overflow lengthened such nets; the stage's repair against the global route's parasitics
+(repair_design, then setup and hold repair) follows in the same run.
