@@ -109,8 +109,9 @@ run records.
        tile_route_1), the strip's congestion clears under FastRoute's iterations: with M7 free over
        the partitions, the clock trees' nets on the default rule and the nets that had no L-shaped
        route past a partition mended, the overflow regions fell from 520 after five iterations to
-       122 after ten and 14 after fifteen, 13 of them in the strip. The finding stays open until
-       that global route ends clean.
+       122 after ten and 14 after fifteen, and the first global route ended with no overflow
+       after 19 iterations. The finding stays open until the stage's incremental routes after
+       repair also end clean and the detailed route confirms it.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

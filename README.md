@@ -38,7 +38,7 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | SLVT cells | <= 35% | 5.6% of cells | not measured yet | port_route_2, own area report |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
-| global-route overflow | 0 | 0 | not measured after the trees: 520 overflow regions after five of 30 iterations with the row-crossing repair (1,973 without it); 1,814 at placement | port_clock_1, tile_place_5, tile_route_1 |
+| global-route overflow | 0 | 0 | 0 after the trees, in 19 iterations (1 h 32 min); the stage's routes after repair not ended yet | port_clock_1, tile_route_1 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | not measured yet | port_route_2, release_1 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
@@ -61,10 +61,12 @@ after repair at placement parasitics, with hold buffers at 7.05% of the top's ce
 tile_clock_7). In shift the functional inputs are timed as asynchronous inputs, since no register
 stores them with scan_en at 1. The tile's global route after the trees needs M7 free over the
 partitions, the clock nets on the default rule, and the nets that had no L-shaped route past a
-partition mended; with those its overflow regions fell from 1,973 to 14 in 15 iterations (run
-tile_route_1), and the stage had not ended when this was written.
+partition mended; with those its first global route ended with no overflow after 19 iterations
+(run tile_route_1). On that route's parasitics, before the stage's repair, setup missed by
+1,074.8 ps on read-data nets that the router had lengthened; the repair had not ended when this
+was written.
 
-Open: the end of the tile's global route, its detailed route, GDS and whole sign-off run in both
+Open: the repair and incremental routes of the tile's global-route stage, its detailed route, GDS and whole sign-off run in both
 modes, the flat timing and the own clock and area reports on the tile, and the scan shift and
 four-state reset simulations of the tile's final netlist. The items that the own reports fail
 stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
