@@ -116,3 +116,17 @@ repeater that placement gave ``u_port3/rd_data[68]`` (``place60962``, a BUFx3) d
 432 ps of slew and takes 906 ps, and the pin's slew is 1,176 ps. The maze routing that cleared the
 overflow lengthened such nets; the stage's repair against the global route's parasitics
 (repair_design, then setup and hold repair) follows in the same run.
+
+Repair in the same run, as far as it had come when this record was written::
+
+  [INFO RSZ-0034] Found 1100 slew violations.
+  [INFO RSZ-0038] Inserted 1503 buffers in 1046 nets.
+  overflow after repair_design: M1 0 M2 0 M3 0 M4 0 M5 0 M6 0 M7 0 M8 0 Total 0
+  [INFO RSZ-0094] Found 1499 endpoints with setup violations.
+         0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -658.504 | ...
+      1400* |     159 |     773 |      214 |      0 |     0 |    +0.0% | -276.071 | ...
+
+So after repair_design the incremental route stayed clean and setup stood at -658.5 ps on 1,499
+endpoints, and setup repair had brought it to -276.1 ps after 1,400 of its iterations (40
+minutes). The end of setup repair, hold repair, the last incremental route and the stage's
+reports had not come.
