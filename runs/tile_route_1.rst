@@ -125,8 +125,11 @@ Repair in the same run, as far as it had come when this record was written::
   [INFO RSZ-0094] Found 1499 endpoints with setup violations.
          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -658.504 | ...
       1400* |     159 |     773 |      214 |      0 |     0 |    +0.0% | -276.071 | ...
+      2445* |     226 |    1312 |      355 |      1 |     9 |    +0.1% | -271.373 | ...
 
 So after repair_design the incremental route stayed clean and setup stood at -658.5 ps on 1,499
 endpoints, and setup repair had brought it to -276.1 ps after 1,400 of its iterations (40
-minutes). The end of setup repair, hold repair, the last incremental route and the stage's
+minutes) and -271.4 ps after 2,445, still on 1,499 endpoints, all of them partition rd_data
+pins at the worst. Repair by buffering and sizing is levelling off there, so the read bus's
+placement in the strip, not the repair, is the next thing to look at. The end of setup repair, hold repair, the last incremental route and the stage's
 reports had not come.
