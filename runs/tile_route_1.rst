@@ -131,5 +131,9 @@ So after repair_design the incremental route stayed clean and setup stood at -65
 endpoints, and setup repair had brought it to -276.1 ps after 1,400 of its iterations (40
 minutes) and -271.4 ps after 2,445, still on 1,499 endpoints, all of them partition rd_data
 pins at the worst. Repair by buffering and sizing is levelling off there, so the read bus's
-placement in the strip, not the repair, is the next thing to look at. The end of setup repair, hold repair, the last incremental route and the stage's
-reports had not come.
+placement in the strip, not the repair, is the next thing to look at.
+
+The run ended with its session, in setup repair at iteration 3,020 and still at -271.4 ps
+(``global_route.log``), so hold repair, the last incremental route and the stage's reports never
+ran and no ``global_route.odb`` was written. Its figures above stand as the global route's state
+before repair; the stage now bounds setup repair at 1,200 iterations.
