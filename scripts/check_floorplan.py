@@ -1,5 +1,6 @@
 # Floorplan and scan targets on a placed level; run with openroad -python -exit
 import argparse
+import bisect
 import os
 import re
 import sys
@@ -317,6 +318,85 @@ def check_keepouts(check, block, planned):
     check.judge("keep-outs", not missing,
                 f"{len(found) - len(missing)} of {len(found)} macros have a halo or a blockage around them"
                 + (f", none at {', '.join(missing[:8])}" if missing else ""))
+
+
+# Macro pins on the tracks
+
+def track_positions(block, layer):
+    grid = block.findTrackGrid(layer)
+    if grid is None:
+        return None
+    positions = grid.getGridY() if layer.getDirection() == "HORIZONTAL" else grid.getGridX()
+    return sorted(positions) or None
+
+
+def check_macro_pin_tracks(check, block, planned):
+    item = "macro pin tracks"
+    found = macros(block)
+    if not found:
+        if planned:
+            check.fail(item, "no macro found, although the floorplan places macros here")
+        else:
+            check.info(item, f"{block.getName()} holds no macro, so no macro pin to check")
+        return
+
+    tracks = {}
+    untracked = {}
+    unchecked = []
+    off = []
+    checked = 0
+    for inst in found:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            name = f"{plain(inst.getName())}/{plain(iterm.getMTerm().getName())}"
+            shapes = iterm.getGeometries()
+            if not shapes:
+                unchecked.append(f"{name} (no shape)")
+                continue
+            measured = False
+            worst = None
+            for layer, rect in shapes:
+                if layer is None or layer.getType() != "ROUTING" \
+                        or layer.getDirection() not in ("HORIZONTAL", "VERTICAL"):
+                    unchecked.append(f"{name} ({layer.getName() if layer else 'no layer'})")
+                    continue
+                if layer.getName() not in tracks:
+                    tracks[layer.getName()] = track_positions(block, layer)
+                positions = tracks[layer.getName()]
+                if positions is None:
+                    untracked.setdefault(layer.getName(), []).append(name)
+                    continue
+                # Twice the centre, to stay in whole database units for a shape of odd width
+                if layer.getDirection() == "HORIZONTAL":
+                    centre = rect.yMin() + rect.yMax()
+                else:
+                    centre = rect.xMin() + rect.xMax()
+                index = bisect.bisect_left(positions, centre // 2)
+                nearest = min(positions[max(index - 1, 0):index + 1], key=lambda track: abs(centre - 2 * track))
+                measured = True
+                if centre != 2 * nearest and (worst is None or abs(centre - 2 * nearest) > abs(worst[1])):
+                    worst = (layer.getName(), centre - 2 * nearest)
+            if not measured:
+                continue
+            checked += 1
+            if worst is not None:
+                layer, twice = worst
+                off.append(f"{name} on {layer} {1000 * um(block, twice / 2):+g} nm")
+
+    for layer, names in sorted(untracked.items()):
+        check.fail(item, f"no {layer} tracks in {block.getName()} for {len(names)} pin shapes, such as {names[0]}")
+    if unchecked:
+        check.fail(item, f"{len(unchecked)} pin shapes have no routing layer with a preferred direction: "
+                   f"{', '.join(unchecked[:4])}")
+    if not checked:
+        check.fail(item, f"no signal pin of the {len(found)} macros could be checked against a track")
+        return
+    layers = ", ".join(sorted(layer for layer, positions in tracks.items() if positions))
+    check.judge(item, not off,
+                f"{checked} signal pins of {len(found)} macros, each centred on a track of its layer ({layers})"
+                if not off else f"{len(off)} of {checked} signal pins of {len(found)} macros off the tracks of their"
+                f" layer: {', '.join(off[:4])}")
 
 
 # Pins
@@ -915,6 +995,7 @@ def run(arguments):
 
     check_outline(check, block, targets, floorplan_block, floorplan_label)
     check_keepouts(check, block, planned=(level == "sms_tile"))
+    check_macro_pin_tracks(check, block, planned=(level == "sms_tile"))
     if level == "sms_port":
         check_pins_port(check, block)
     else:

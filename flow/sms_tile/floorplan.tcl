@@ -66,12 +66,27 @@ set partitions [by_index [instances_of sms_port]]
 if {[dict size $partitions] != 8} {
   utl::error FLW 811 "[dict size $partitions] sms_port instances, 8 expected"
 }
+# A copy in MX has a horizontal-layer pin at y = origin + height - y_pin, so its origin must sit
+# where that lands on the tile's M4 tracks (the scan pins on the partition's west edge). With the
+# south row at edge_y the mirrored pins lay 6 nm off the tracks, and the detailed router found no
+# access point for them (DRT-0073 on u_port4/scan_en). The origin is therefore raised to the
+# next value congruent with 2 x offset - height modulo the pitch. The partition's own M4 tracks
+# follow the same pattern as the tile's, which is where its pins were placed.
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_offset [lindex [$m4_grid getGridY] 0]
+set m4_step [expr {[lindex [$m4_grid getGridY] 1] - $m4_offset}]
+set port_height_dbu [[[lindex [dict values $partitions] 0] getMaster] getHeight]
+set south_y_dbu [expr {round($edge_y * $dbu)}]
+set mirror_residue [expr {((2 * $m4_offset - $port_height_dbu) % $m4_step + $m4_step) % $m4_step}]
+incr south_y_dbu [expr {(($mirror_residue - $south_y_dbu) % $m4_step + $m4_step) % $m4_step}]
+set south_y [expr {double($south_y_dbu) / $dbu}]
+puts "south partition row at y = $south_y um (M4 tracks from [expr {double($m4_offset) / $dbu}] um, pitch [expr {double($m4_step) / $dbu}] um)"
 dict for {index inst} $partitions {
   set x [expr {$edge_x + ($index % 4) * $column_pitch}]
   if {$index < 4} {
     place_fixed $inst $x $north_y R0
   } else {
-    place_fixed $inst $x $edge_y MX
+    place_fixed $inst $x $south_y MX
   }
 }
 

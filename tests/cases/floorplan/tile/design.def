@@ -9,15 +9,22 @@ DIEAREA ( 0 0 ) ( 504000 270000 ) ;
 ROW row_0 asap7sc7p5t 0 90000 N DO 9333 BY 1 STEP 54 0 ;
 ROW row_1 asap7sc7p5t 0 100000 N DO 9333 BY 1 STEP 54 0 ;
 
+TRACKS X 9 DO 14000 STEP 36 LAYER M3 ;
+TRACKS Y 9 DO 7500 STEP 36 LAYER M3 ;
+TRACKS X 9 DO 14000 STEP 36 LAYER M4 ;
+TRACKS Y 12 DO 5625 STEP 48 LAYER M4 ;
+TRACKS X 12 DO 10500 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 5625 STEP 48 LAYER M5 ;
+
 COMPONENTS 30 ;
   - u_port0 sms_port + FIXED ( 0 210000 ) N + HALO 1000 1000 1000 1000 ;
   - u_port1 sms_port + FIXED ( 128000 210000 ) N + HALO 1000 1000 1000 1000 ;
   - u_port2 sms_port + FIXED ( 256000 210000 ) N + HALO 1000 1000 1000 1000 ;
   - u_port3 sms_port + FIXED ( 384000 210000 ) N + HALO 1000 1000 1000 1000 ;
-  - u_port4 sms_port + FIXED ( 0 0 ) FS + HALO 1000 1000 1000 1000 ;
-  - u_port5 sms_port + FIXED ( 128000 0 ) FS + HALO 1000 1000 1000 1000 ;
-  - u_port6 sms_port + FIXED ( 256000 0 ) FS + HALO 1000 1000 1000 1000 ;
-  - u_port7 sms_port + FIXED ( 384000 0 ) FS + HALO 1000 1000 1000 1000 ;
+  - u_port4 sms_port + FIXED ( 0 24 ) FS + HALO 1000 1000 1000 1000 ;
+  - u_port5 sms_port + FIXED ( 128000 24 ) FS + HALO 1000 1000 1000 1000 ;
+  - u_port6 sms_port + FIXED ( 256000 24 ) FS + HALO 1000 1000 1000 1000 ;
+  - u_port7 sms_port + FIXED ( 384000 24 ) FS + HALO 1000 1000 1000 1000 ;
   - u_bank0.u_ram fakeram_256x64 + FIXED ( 10000 114000 ) N + HALO 1000 1000 1000 1000 ;
   - u_bank1.u_ram fakeram_256x64 + FIXED ( 36720 114000 ) N + HALO 1000 1000 1000 1000 ;
   - u_bank2.u_ram fakeram_256x64 + FIXED ( 63440 114000 ) N + HALO 1000 1000 1000 1000 ;
@@ -34,7 +41,7 @@ COMPONENTS 30 ;
   - u_bank13.u_ram fakeram_256x64 + FIXED ( 420720 114000 ) N + HALO 1000 1000 1000 1000 ;
   - u_bank14.u_ram fakeram_256x64 + FIXED ( 447440 114000 ) N + HALO 1000 1000 1000 1000 ;
   - u_bank15.u_ram fakeram_256x64 + FIXED ( 474160 114000 ) N + HALO 1000 1000 1000 1000 ;
-  - u_queue_ram.u_ram fakeregfile_64x64 + FIXED ( 246000 121000 ) N + HALO 1000 1000 1000 1000 ;
+  - u_queue_ram.u_ram fakeregfile_64x64 + FIXED ( 246000 121008 ) N + HALO 1000 1000 1000 1000 ;
   - u_reg_port.request_reg SDFHx1_ASAP7_75t_R + PLACED ( 20000 90000 ) N ;
   - scan_lockup_16_0 DLLx1_ASAP7_75t_R + PLACED ( 22000 90000 ) N ;
   - u_reg_port.core_request_reg SDFHx1_ASAP7_75t_R + PLACED ( 24000 90000 ) N ;

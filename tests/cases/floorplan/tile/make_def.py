@@ -9,12 +9,25 @@ def um(value):
     return int(round(value * UM))
 
 
+# Tracks of M3 to M5, as the platform sets them: layer, x offset and pitch, y offset and pitch
+TRACKS = [
+    ("M3", 0.009, 0.036, 0.009, 0.036),
+    ("M4", 0.009, 0.036, 0.012, 0.048),
+    ("M5", 0.012, 0.048, 0.012, 0.048),
+]
+M4_OFFSET = um(0.012)
+M4_PITCH = um(0.048)
+PORT_HEIGHT = um(60)
+
 # Partitions: two rows of four, 8 um apart, north R0 and south MX
+# A mirrored partition has its M4 pins at y = origin + height - y_pin, and its height of 60 um puts them
+# half a pitch off the tracks at y = 0. The south row is raised to the lowest origin that puts them back.
+south_y = (2 * M4_OFFSET - PORT_HEIGHT) % M4_PITCH
 components = []
 for port in range(8):
     column = port % 4
     north = port < 4
-    components.append(f"  - u_port{port} sms_port + FIXED ( {um(128 * column)} {um(210 if north else 0)} )"
+    components.append(f"  - u_port{port} sms_port + FIXED ( {um(128 * column)} {um(210) if north else south_y} )"
                       f" {'N' if north else 'FS'} + HALO 1000 1000 1000 1000 ;")
 
 # Banks: four under each partition column, each with a 10 um channel on its west side
@@ -23,7 +36,9 @@ for bank in range(16):
     x = 128 * group + 10 + slot * 26.72
     components.append(f"  - u_bank{bank}.u_ram fakeram_256x64 + FIXED ( {um(x)} {um(114)} ) N"
                       f" + HALO 1000 1000 1000 1000 ;")
-components.append(f"  - u_queue_ram.u_ram fakeregfile_64x64 + FIXED ( {um(246)} {um(121)} ) N + HALO 1000 1000 1000 1000 ;")
+# Queue RAM between bank groups 1 and 2, its origin on the M4 pitch
+queue_y = M4_PITCH * round(um(121) / M4_PITCH)
+components.append(f"  - u_queue_ram.u_ram fakeregfile_64x64 + FIXED ( {um(246)} {queue_y} ) N + HALO 1000 1000 1000 1000 ;")
 
 # Top flops: chain 16 crosses from cfg_clk to core_clk, chain 17 stays on core_clk
 flops = [
@@ -112,6 +127,12 @@ with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "design.def")
     stream.write(f"DIEAREA ( 0 0 ) ( {um(504)} {um(270)} ) ;\n\n")
     stream.write(f"ROW row_0 asap7sc7p5t 0 {um(90)} N DO 9333 BY 1 STEP 54 0 ;\n")
     stream.write(f"ROW row_1 asap7sc7p5t 0 {um(100)} N DO 9333 BY 1 STEP 54 0 ;\n\n")
+    for layer, x_offset, x_pitch, y_offset, y_pitch in TRACKS:
+        stream.write(f"TRACKS X {um(x_offset)} DO {(um(504) - um(x_offset)) // um(x_pitch) + 1} STEP {um(x_pitch)}"
+                     f" LAYER {layer} ;\n")
+        stream.write(f"TRACKS Y {um(y_offset)} DO {(um(270) - um(y_offset)) // um(y_pitch) + 1} STEP {um(y_pitch)}"
+                     f" LAYER {layer} ;\n")
+    stream.write("\n")
     stream.write(f"COMPONENTS {len(components)} ;\n" + "\n".join(components) + "\nEND COMPONENTS\n\n")
     stream.write(f"PINS {len(pins)} ;\n" + "\n".join(pins) + "\nEND PINS\n\n")
     stream.write(f"NETS {len(nets)} ;\n" + "\n".join(nets) + "\nEND NETS\n\nEND DESIGN\n")
