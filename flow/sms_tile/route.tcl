@@ -11,9 +11,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 
 # The global router had M8 in its range with no capacity (global_route.tcl); the detailed router
-# keeps to the tile's routing layers.
-detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+# keeps to the tile's routing layers, which it takes from set_routing_layers above (this
+# OpenROAD stops with DRT-0511 on the older -bottom_routing_layer and -top_routing_layer flags).
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
 set router_violations 0
 if {[file exists $build_dir/route_drc.rpt]} {
   set router_violations [regexp -all -line {^violation type} [exec cat $build_dir/route_drc.rpt]]
