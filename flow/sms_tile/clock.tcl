@@ -300,7 +300,7 @@ proc delay_chain {clock_name root_net count} {
     dict incr ::delay_count $clock_name
     set name clkdelay_${clock_name}_[dict get $::delay_count $clock_name]
     set inst [odb::dbInst_create $block $::delay_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $output

@@ -74,7 +74,7 @@ proc scan_delay_chain {port buffer count} {
   for {set index 0} {$index < $count} {incr index} {
     dict incr ::scan_delay_count $port
     set name clkdelay_scan_${port}_[dict get $::scan_delay_count $port]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     place_clock_cell $::delay_master $name $net $output
     set net $output
