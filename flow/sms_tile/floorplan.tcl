@@ -191,12 +191,18 @@ dict for {index inst} $partitions {
   set gap [expr {max(0, min(2, round(($x - $edge_x) / $column_pitch) - 1))}]
   dict lappend gap_pins [expr {$index < 4 ? "north" : "south"}],$gap port${index}_clk
 }
-set pin_spacing 0.96
+# The first pin of each group is put on an M5 track, and the spacing is a whole number of M5
+# pitches, since the detailed router finds no track through a narrower pin off the grid (DRT-0421)
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_offset [expr {double([lindex [$m5_grid getGridX] 0]) / $dbu}]
+set m5_pitch [expr {double([lindex [$m5_grid getGridX] 1]) / $dbu - $m5_offset}]
+set pin_spacing [expr {20 * $m5_pitch}]
 dict for {key names} $gap_pins {
   lassign [split $key ,] edge gap
   set centre [expr {$edge_x + ($gap + 1) * $column_pitch - $port_gap / 2}]
   set y [expr {$edge eq "north" ? $tile_height - 0.1 : 0.1}]
   set x [expr {$centre - ([llength $names] - 1) * $pin_spacing / 2}]
+  set x [expr {$m5_offset + $m5_pitch * round(($x - $m5_offset) / $m5_pitch)}]
   foreach name $names {
     place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.2}
     lappend placed $name
