@@ -330,6 +330,17 @@ def track_positions(block, layer):
     return sorted(positions) or None
 
 
+def twice_off_track(layer, rect, positions):
+    # Twice the centre, to stay in whole database units for a shape of odd width
+    if layer.getDirection() == "HORIZONTAL":
+        centre = rect.yMin() + rect.yMax()
+    else:
+        centre = rect.xMin() + rect.xMax()
+    index = bisect.bisect_left(positions, centre // 2)
+    nearest = min(positions[max(index - 1, 0):index + 1], key=lambda track: abs(centre - 2 * track))
+    return centre - 2 * nearest
+
+
 def check_macro_pin_tracks(check, block, planned):
     item = "macro pin tracks"
     found = macros(block)
@@ -367,16 +378,10 @@ def check_macro_pin_tracks(check, block, planned):
                 if positions is None:
                     untracked.setdefault(layer.getName(), []).append(name)
                     continue
-                # Twice the centre, to stay in whole database units for a shape of odd width
-                if layer.getDirection() == "HORIZONTAL":
-                    centre = rect.yMin() + rect.yMax()
-                else:
-                    centre = rect.xMin() + rect.xMax()
-                index = bisect.bisect_left(positions, centre // 2)
-                nearest = min(positions[max(index - 1, 0):index + 1], key=lambda track: abs(centre - 2 * track))
+                twice = twice_off_track(layer, rect, positions)
                 measured = True
-                if centre != 2 * nearest and (worst is None or abs(centre - 2 * nearest) > abs(worst[1])):
-                    worst = (layer.getName(), centre - 2 * nearest)
+                if twice and (worst is None or abs(twice) > abs(worst[1])):
+                    worst = (layer.getName(), twice)
             if not measured:
                 continue
             checked += 1
@@ -397,6 +402,68 @@ def check_macro_pin_tracks(check, block, planned):
                 f"{checked} signal pins of {len(found)} macros, each centred on a track of its layer ({layers})"
                 if not off else f"{len(off)} of {checked} signal pins of {len(found)} macros off the tracks of their"
                 f" layer: {', '.join(off[:4])}")
+
+
+# Top pins on the tracks
+
+def check_top_pin_tracks(check, block):
+    item = "top pin tracks"
+    tracks = {}
+    untracked = {}
+    shapeless = []
+    unchecked = []
+    off = []
+    checked = 0
+    shapes = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = plain(bterm.getName())
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            shapeless.append(name)
+            continue
+        measured = False
+        worst = None
+        for box in boxes:
+            layer = box.getTechLayer()
+            if layer is None or layer.getType() != "ROUTING" \
+                    or layer.getDirection() not in ("HORIZONTAL", "VERTICAL"):
+                unchecked.append(f"{name} ({layer.getName() if layer else 'no layer'})")
+                continue
+            if layer.getName() not in tracks:
+                tracks[layer.getName()] = track_positions(block, layer)
+            positions = tracks[layer.getName()]
+            if positions is None:
+                untracked.setdefault(layer.getName(), []).append(name)
+                continue
+            twice = twice_off_track(layer, box, positions)
+            measured = True
+            shapes += 1
+            if twice and (worst is None or abs(twice) > abs(worst[1])):
+                worst = (layer.getName(), twice)
+        if not measured:
+            continue
+        checked += 1
+        if worst is not None:
+            layer, twice = worst
+            off.append(f"{name} on {layer} {1000 * um(block, twice / 2):+g} nm")
+
+    for layer, names in sorted(untracked.items()):
+        check.fail(item, f"no {layer} tracks in {block.getName()} for {len(names)} pin shapes, such as {names[0]}")
+    if shapeless:
+        check.fail(item, f"{len(shapeless)} signal pins have no shape: {', '.join(shapeless[:4])}")
+    if unchecked:
+        check.fail(item, f"{len(unchecked)} pin shapes have no routing layer with a preferred direction: "
+                   f"{', '.join(unchecked[:4])}")
+    if not checked:
+        check.fail(item, f"no signal pin of {block.getName()} could be checked against a track")
+        return
+    layers = ", ".join(sorted(layer for layer, positions in tracks.items() if positions))
+    check.judge(item, not off,
+                f"{checked} signal pins ({shapes} shapes) of {block.getName()}, each centred on a track of its"
+                f" layer ({layers})" if not off else f"{len(off)} of {checked} signal pins of {block.getName()}"
+                f" off the tracks of their layer: {', '.join(off[:4])}")
 
 
 # Pins
@@ -996,6 +1063,7 @@ def run(arguments):
     check_outline(check, block, targets, floorplan_block, floorplan_label)
     check_keepouts(check, block, planned=(level == "sms_tile"))
     check_macro_pin_tracks(check, block, planned=(level == "sms_tile"))
+    check_top_pin_tracks(check, block)
     if level == "sms_port":
         check_pins_port(check, block)
     else:

@@ -15,6 +15,9 @@ ROW row_5 asap7sc7p5t 0 1350 FS DO 80 BY 1 STEP 54 0 ;
 ROW row_6 asap7sc7p5t 0 1620 N DO 80 BY 1 STEP 54 0 ;
 ROW row_7 asap7sc7p5t 0 1890 FS DO 80 BY 1 STEP 54 0 ;
 
+TRACKS X 12 DO 90 STEP 48 LAYER M5 ;
+TRACKS Y 12 DO 45 STEP 48 LAYER M5 ;
+
 COMPONENTS 15 ;
   - u_link_rx.rx_valid_reg SDFHx1_ASAP7_75t_R + PLACED ( 0 1890 ) FS ;
   - u_link_rx.rx_last_reg SDFHx1_ASAP7_75t_R + PLACED ( 1350 1890 ) FS ;
@@ -35,49 +38,49 @@ END COMPONENTS
 
 PINS 22 ;
   - port_clk + NET port_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2400 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2412 0 ) N ;
   - port_rst_n + NET port_rst_n + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 600 2160 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 588 2160 ) N ;
   - rx_valid + NET rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1200 2160 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1212 2160 ) N ;
   - tx_valid + NET n_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1800 2160 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1788 2160 ) N ;
   - wr_data[0] + NET n_count + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 300 0 ) N ;
   - rd_data[0] + NET rd_data[0] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 500 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 492 0 ) N ;
   - wr_data[64] + NET n_egress_state + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 900 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 924 0 ) N ;
   - rd_data[64] + NET rd_data[64] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1100 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1116 0 ) N ;
   - wr_req + NET n_state + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1500 0 ) N ;
   - rd_valid + NET rd_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1700 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1692 0 ) N ;
   - cfg_sel + NET cfg_sel + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2100 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2124 0 ) N ;
   - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2500 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2508 0 ) N ;
   - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2700 0 ) N ;
   - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2900 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 2892 0 ) N ;
   - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3100 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3084 0 ) N ;
   - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3300 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3324 0 ) N ;
   - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3500 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3516 0 ) N ;
   - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3700 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3708 0 ) N ;
   - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 3900 0 ) N ;
   - rx_data[0] + NET rx_data[0] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 900 2160 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 924 2160 ) N ;
   - tx_data[0] + NET tx_data[0] + DIRECTION OUTPUT + USE SIGNAL
     + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 1500 2160 ) N ;
   - wr_dest[0] + NET wr_dest[0] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1300 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 1308 0 ) N ;
 END PINS
 
 NETS 31 ;

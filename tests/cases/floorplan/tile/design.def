@@ -51,139 +51,139 @@ END COMPONENTS
 
 PINS 67 ;
   - port0_clk + NET port0_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 5000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 5004 270000 ) N ;
   - port0_rx_valid + NET port0_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 10000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 9996 270000 ) N ;
   - port0_tx_valid + NET port0_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 15000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 14988 270000 ) N ;
   - port1_clk + NET port1_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 133000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 133020 270000 ) N ;
   - port1_rx_valid + NET port1_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 138000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 138012 270000 ) N ;
   - port1_tx_valid + NET port1_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 143000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 143004 270000 ) N ;
   - port2_clk + NET port2_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 261000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 260988 270000 ) N ;
   - port2_rx_valid + NET port2_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 266000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 265980 270000 ) N ;
   - port2_tx_valid + NET port2_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 271000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 271020 270000 ) N ;
   - port3_clk + NET port3_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 389000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 389004 270000 ) N ;
   - port3_rx_valid + NET port3_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 394000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 393996 270000 ) N ;
   - port3_tx_valid + NET port3_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 399000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 398988 270000 ) N ;
   - port4_clk + NET port4_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 5000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 5004 0 ) N ;
   - port4_rx_valid + NET port4_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 10000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 9996 0 ) N ;
   - port4_tx_valid + NET port4_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 15000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 14988 0 ) N ;
   - port5_clk + NET port5_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 133000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 133020 0 ) N ;
   - port5_rx_valid + NET port5_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 138000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 138012 0 ) N ;
   - port5_tx_valid + NET port5_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 143000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 143004 0 ) N ;
   - port6_clk + NET port6_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 261000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 260988 0 ) N ;
   - port6_rx_valid + NET port6_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 266000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 265980 0 ) N ;
   - port6_tx_valid + NET port6_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 271000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 271020 0 ) N ;
   - port7_clk + NET port7_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 389000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 389004 0 ) N ;
   - port7_rx_valid + NET port7_rx_valid + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 394000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 393996 0 ) N ;
   - port7_tx_valid + NET port7_tx_valid + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 399000 0 ) N ;
+    + LAYER M5 ( -12 0 ) ( 12 60 ) + PLACED ( 398988 0 ) N ;
   - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 252000 270000 ) N ;
+    + LAYER M5 ( -12 -60 ) ( 12 0 ) + PLACED ( 252012 270000 ) N ;
   - cfg_clk + NET cfg_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 70000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 69996 ) N ;
   - cfg_req + NET cfg_req + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 73000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 73020 ) N ;
   - cfg_ack + NET cfg_ack + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 76000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 75996 ) N ;
   - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 79000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 79020 ) N ;
   - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 82000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 81996 ) N ;
   - scan_mode + NET scan_mode + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 85000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 85020 ) N ;
   - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 88000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 87996 ) N ;
   - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 91000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 91020 ) N ;
   - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 94000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 93996 ) N ;
   - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 97000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 97020 ) N ;
   - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 100000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 99996 ) N ;
   - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 103000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 103020 ) N ;
   - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 106000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 105996 ) N ;
   - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 109000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 109020 ) N ;
   - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 112000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 111996 ) N ;
   - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 115000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 115020 ) N ;
   - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 118000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 117996 ) N ;
   - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 121000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 121020 ) N ;
   - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 124000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 123996 ) N ;
   - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 127000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 127020 ) N ;
   - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 130000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 129996 ) N ;
   - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 133000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 133020 ) N ;
   - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 136000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 135996 ) N ;
   - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 139000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 139020 ) N ;
   - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 142000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 141996 ) N ;
   - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 145000 ) N ;
+    + LAYER M4 ( 0 -12 ) ( 60 12 ) + PLACED ( 0 145020 ) N ;
   - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 70000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 69996 ) N ;
   - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 73000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 73020 ) N ;
   - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 76000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 75996 ) N ;
   - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 79000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 79020 ) N ;
   - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 82000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 81996 ) N ;
   - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 85000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 85020 ) N ;
   - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 88000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 87996 ) N ;
   - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 91000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 91020 ) N ;
   - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 94000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 93996 ) N ;
   - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 97000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 97020 ) N ;
   - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 100000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 99996 ) N ;
   - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 103000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 103020 ) N ;
   - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 106000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 105996 ) N ;
   - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 109000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 109020 ) N ;
   - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 112000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 111996 ) N ;
   - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
-    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 115000 ) N ;
+    + LAYER M4 ( -60 -12 ) ( 0 12 ) + PLACED ( 504000 115020 ) N ;
 END PINS
 
 NETS 70 ;

@@ -57,18 +57,25 @@ for name, x, y in flops:
 pins = []
 
 
+def on_track(layer, axis, position):
+    _, x_offset, x_pitch, y_offset, y_pitch = next(entry for entry in TRACKS if entry[0] == layer)
+    offset, pitch = (um(x_offset), um(x_pitch)) if axis == "x" else (um(y_offset), um(y_pitch))
+    return offset + pitch * round((um(position) - offset) / pitch)
+
+
+# Each pin shape is centred on its placement, which is moved to the nearest track of its layer
 def pin(name, direction, side, position):
     if side == "north":
-        shape, place = "( -12 -60 ) ( 12 0 )", f"( {um(position)} {um(270)} )"
+        shape, place = "( -12 -60 ) ( 12 0 )", f"( {on_track('M5', 'x', position)} {um(270)} )"
         layer = "M5"
     elif side == "south":
-        shape, place = "( -12 0 ) ( 12 60 )", f"( {um(position)} 0 )"
+        shape, place = "( -12 0 ) ( 12 60 )", f"( {on_track('M5', 'x', position)} 0 )"
         layer = "M5"
     elif side == "east":
-        shape, place = "( -60 -12 ) ( 0 12 )", f"( {um(504)} {um(position)} )"
+        shape, place = "( -60 -12 ) ( 0 12 )", f"( {um(504)} {on_track('M4', 'y', position)} )"
         layer = "M4"
     else:
-        shape, place = "( 0 -12 ) ( 60 12 )", f"( 0 {um(position)} )"
+        shape, place = "( 0 -12 ) ( 60 12 )", f"( 0 {on_track('M4', 'y', position)} )"
         layer = "M4"
     pins.append(f"  - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
                 f"    + LAYER {layer} {shape} + PLACED {place} N ;")
