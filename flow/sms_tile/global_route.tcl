@@ -83,7 +83,11 @@ if {[mend_row_crossings [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]] > 0} {
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 set_global_routing_layer_adjustment $closing_layer 1.0
-global_route_step first -congestion_iterations 30 -allow_congestion -verbose \
+# Resistance-aware layer assignment for the worst fifth of the nets by slack. Without it FastRoute
+# filled M2 to M4 first and put read-data wires of about 450 um on M2 and M3, where one took 1.1 ns;
+# with it setup before repair went from -1,082.1 to -53.2 ps, for 2 h 46 min of routing against
+# 1 h 32 min (run tile_route_2).
+global_route_step first -resistance_aware -critical_nets_percentage 20 -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build_dir/congestion_first.rpt -congestion_report_iter_step 5
 estimate_parasitics -global_routing
 report_stage_timing global_route_first $build_dir SS FF
