@@ -25,4 +25,5 @@ tile_place_5,sms_tile,place,235cd7a,,,,1814,,,,runs/tile_place_5.rst
 tile_clock_6,sms_tile,cts,235cd7a,10.0,0,8.7,,,6700.9,,runs/tile_clock_6.rst
 release_2,sms_port,signoff,db4f072,16.0,0,3.8,0,0,5625.0,,runs/release_2.rst
 tile_route_1,sms_tile,global_route,05eeed6,-1074.8,-238979.5,-154.4,0,,,,runs/tile_route_1.rst
-tile_route_2,sms_tile,global_route,29ab099,-1082.1,-458103.7,-109.5,0,,6406.0,,runs/tile_route_2.rst
+tile_route_2,sms_tile,global_route,29ab099,-385.6,-83652.7,-48.3,0,,6984.4,,runs/tile_route_2.rst
+tile_route_3,sms_tile,global_route,e96e22d,-231.3,-1562.7,0.3,0,,6525.8,,runs/tile_route_2.rst

@@ -63,8 +63,9 @@ Rebuild on the corrected floorplan
 ----------------------------------
 
 ``make grt-tile`` at commit 29ab099 rebuilt the tile from the floorplan (four threads). Figures
-at the clock stage are on placement parasitics, so estimates; those of the global route are on
-its own parasitics.
+at the clock stage are on placement parasitics, so estimates. Those of the global route are on
+its own parasitics, and the stage's database from this build was set aside for the one in the
+next section.
 
 ==========================================  ============================  ============================
 figure                                      tile_route_1                  this run
@@ -97,3 +98,44 @@ takes about 1.1 ns. That fits a wire mostly on M2 and M3 (46 and 36 ohm/um again
 to M7). The router's layer usage agrees: M2 55%, M3 49% and M4 50%, against M6 35% and M7 13%.
 Placement had buffered the read bus on the average wire model (32 ohm/um), which allows a 450 um
 segment, and FastRoute assigns layers from the bottom up.
+
+Resistance-aware layer assignment
+---------------------------------
+
+Two diagnostics ran the same stage with ``-resistance_aware -critical_nets_percentage 20`` on the
+first global route, each a single thread beside the main build. The first, on the old
+clock-stage database, still held one overflow region at its 20th iteration and then spent over an
+hour in its 22nd, so it was stopped. The second ran on the new clock-stage database (the same
+file as the main build's, compared byte for byte) and ended clean after 19 iterations:
+
+==========================================  ============================  ============================
+figure (new clock-stage database)           stock layer assignment        resistance-aware
+==========================================  ============================  ============================
+first global route runtime                  1 h 32 min                    2 h 46 min
+wirelength                                  4,427,416 um                  4,041,641 um
+M2 / M3 / M6 / M7 usage                     55.3 / 49.3 / 34.6 / 13.3%    53.5 / 42.2 / 45.6 / 17.1%
+setup WNS before repair, SS                 -1,082.1 ps                   -53.2 ps
+hold WNS before repair, FF                  -109.5 ps                     +0.3 ps
+buffers from repair_design                  1,623                         373
+setup WNS after setup repair                -316.3 ps                     -47.3 ps
+setup WNS / TNS at the stage's end, SS      -385.6 / -83,652.7 ps         -231.3 / -1,562.7 ps
+hold WNS / TNS at the stage's end, FF       -48.3 / -191.7 ps             +0.3 / 0 ps
+hold buffers, share of the top's area       8.41%                         6.55%
+partition core_clk pins, SS latest          517.0 ps                      333.7 ps
+top registers' core_clk spread, SS          389.2 ps                      254.3 ps
+overflow after every incremental route      0                             0
+==========================================  ============================  ============================
+
+The stage now uses the resistance-aware assignment (commit e96e22d), and its database from the
+second diagnostic went on to the detailed route. The input hash of the stage was written again for
+the committed script, whose commands are the ones that ran, so ``make`` does not route it again.
+
+What is left at the stage's end comes from the last incremental route, which runs after hold
+repair without the resistance-aware option: setup stood at -47.3 ps after setup repair and at
+-231.3 ps after that route. The worst path is a write-data net from ``u_port3/wr_data[181]`` to
+bank 2, where a BUFx2 drives 35 fF in 381 ps. Passing the option to the incremental routes as
+well is the next change to try.
+
+A third diagnostic rebuilt placement with ``repair_design -max_wire_length 150`` (3,222 buffers
+on 2,538 nets against 594 on 86) and routes it with the stock assignment; it had not reached the
+end of its first global route when this record was written.
