@@ -110,8 +110,11 @@ run records.
        the partitions, the clock trees' nets on the default rule and the nets that had no L-shaped
        route past a partition mended, the overflow regions fell from 520 after five iterations to
        122 after ten and 14 after fifteen, and the first global route ended with no overflow
-       after 19 iterations. The finding stays open until the stage's incremental routes after
-       repair also end clean and the detailed route confirms it.
+       after 19 iterations. On the corrected floorplan of run tile_route_2 the first global route
+       and the incremental routes after repair_design and after setup and hold repair all end
+       with no overflow, with the stock layer assignment and with the resistance-aware one that
+       the stage now uses (wirelength 4,041,641 um). The finding stays open until the detailed
+       route confirms it.
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

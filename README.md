@@ -25,20 +25,20 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | +10.0 ps after the trees (estimate), not routed | port_route_2, tile_clock_6 |
-| hold at FF | slack >= 0 | +3.8 ps signed off | +8.7 ps func, +10.0 ps shift after the trees (estimates), not routed | port_route_2, tile_clock_6, tile_clock_7 |
+| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -231.3 ps at the end of global route (20 worst endpoints listed, TNS -1,562.7 ps), not detail-routed | port_route_2, tile_route_2 |
+| hold at FF | slack >= 0 | +3.8 ps signed off | +0.3 ps func at the end of global route; shift +10.0 ps after the trees (estimate), not detail-routed | port_route_2, tile_route_2 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
 | outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 59.2% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_2, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | partition pins 401 ps, top registers up to 635 ps (estimates) | port_route_2, tile_clock_6 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 270 ps across the top's registers (estimate) | port_route_2, tile_clock_6 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | link flops 502 to 566 ps, skew 63.9 ps (port 0, estimate) | port_route_2, tile_clock_6 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 7.05% after the trees (6,180 buffers; func 6.50%, shift 533 buffers; estimate) | port_route_2, tile_clock_7 |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | partition pins 333.7 ps, top registers up to 563.8 ps at global route | port_route_2, tile_route_2 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 254.3 ps across the top's registers at global route | port_route_2, tile_route_2 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | link flops 441.9 to 495.2 ps, skew at most 49.9 ps (all eight ports, at global route) | port_route_2, tile_route_2 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.55% at the end of global route (6.58% after the trees) | port_route_2, tile_route_2 |
 | SLVT cells | <= 35% | 5.6% of cells | not measured yet | port_route_2, own area report |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
-| global-route overflow | 0 | 0 | 0 after the trees, in 19 iterations (1 h 32 min); the stage's routes after repair not ended yet | port_clock_1, tile_route_1 |
+| global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route | port_clock_1, tile_route_2 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | not measured yet | port_route_2, release_1 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
@@ -48,7 +48,7 @@ typical-only views.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
-figures twice (runs release_1 and release_2). The tile is not signed off and not routed. What
+figures twice (runs release_1 and release_2). The tile is not signed off and not detail-routed. What
 passes on every landing is the CI set below: the locked limits, the design description, all
 eleven bench runs on the RTL, mutants and coverage, the partition's flow through global
 placement, the early sign-off checks of both levels, and the floorplan and scan check of the
@@ -56,23 +56,24 @@ placed partition with its bad cases.
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
-behind the clock mux and the partition's tree. The tile's clock trees meet hold in both modes
-after repair at placement parasitics, with hold buffers at 7.05% of the top's cell area (run
-tile_clock_7). In shift the functional inputs are timed as asynchronous inputs, since no register
-stores them with scan_en at 1. The tile's global route after the trees needs M7 free over the
-partitions, the clock nets on the default rule, and the nets that had no L-shaped route past a
-partition mended; with those its first global route ended with no overflow after 19 iterations
-(run tile_route_1). On that route's parasitics, before the stage's repair, setup missed by
-1,074.8 ps on read-data nets that the router had lengthened; the repair had not ended when this
-was written.
+behind the clock mux and the partition's tree. In shift the functional inputs are timed as
+asynchronous inputs, since no register stores them with scan_en at 1. The tile's global route
+needs M7 free over the partitions, the clock nets on the default rule, the nets that had no
+L-shaped route past a partition mended (run tile_route_1), every partition and top pin on its
+routing track, and resistance-aware layer assignment (run tile_route_2). With the stock
+assignment FastRoute put read-data wires of about 450 um on M2 and M3, and setup missed by
+385.6 ps at the end of the stage; with the resistance-aware one it misses by 231.3 ps, hold
+passes, and every route of the stage ends with no overflow. The scan shift simulation through
+all 18 chains and the four-state reset simulation pass on the tile's clock-stage netlist
+(tile_route_2); on the final netlist they have not run.
 
-Open: the repair and incremental routes of the tile's global-route stage, its detailed route, GDS and whole sign-off run in both
-modes, the flat timing and the own clock and area reports on the tile, and the scan shift and
-four-state reset simulations of the tile's final netlist. The items that the own reports fail
+Open: the tile's detailed route (started on the global-route database of run tile_route_2),
+GDS and whole sign-off run in both modes, the flat timing and the own clock and area reports on
+the routed tile, and the simulations of its final netlist. The items that the own reports fail
 stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
-sized it, the partitions' core_clk pins come at 401 ps against the plan's 310 ps, and the top's
-registers spread over 270 ps (estimates at the clock stage). Four mutants survive the bench; the
-reasons are in [doc/verification.rst](doc/verification.rst).
+sized it, and at the tile's clock stage the partitions' core_clk pins come at 399.7 ps against
+the plan's 310 ps and the top's registers spread over 272.4 ps (estimates). Four mutants survive
+the bench; the reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## RTL freeze
 
