@@ -139,3 +139,16 @@ well is the next change to try.
 A third diagnostic rebuilt placement with ``repair_design -max_wire_length 150`` (3,222 buffers
 on 2,538 nets against 594 on 86) and routes it with the stock assignment; it had not reached the
 end of its first global route when this record was written.
+
+Detailed route, as far as it had come
+-------------------------------------
+
+``make route-tile`` started on that database at 12 threads. Its first pass took 26 min 29 s and
+left 61,320 violations, about six times the partition's 10,588 (run port_route_2), with the
+largest group M6 metal spacing (9,696); peak memory was 31.8 GB::
+
+  [INFO DRT-0199]   Number of violations = 61320.
+  Total wire length = 3867735 um.
+
+The run was still in its repair iterations when this record was written, so neither the
+violations left at its end nor the GDS, the extracted timing or the sign-off run are known.
