@@ -137,8 +137,9 @@ bank 2, where a BUFx2 drives 35 fF in 381 ps. Passing the option to the incremen
 well is the next change to try.
 
 A third diagnostic rebuilt placement with ``repair_design -max_wire_length 150`` (3,222 buffers
-on 2,538 nets against 594 on 86) and routes it with the stock assignment; it had not reached the
-end of its first global route when this record was written.
+on 2,538 nets against 594 on 86) and routes it with the stock assignment. When this record was
+written it was still in its first global route, at iteration 23 after about 2 h 05 min, against
+19 iterations for the placement without the limit.
 
 Detailed route, as far as it had come
 -------------------------------------
