@@ -1,5 +1,8 @@
 include = "signoff/sms_tile.limits.toml"
 design = "design.json"
+# The tile holds eight partition abstracts, 17 SRAMs and about 53,000 placed cells of its own (taps
+# and hold buffers included) on about 21 times the partition's die, so the tools' time-outs are tripled
+patience = 3
 
 [files]
 synth = "build/sms_tile/synth.v"
