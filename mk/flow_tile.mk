@@ -132,7 +132,7 @@ $(TILE_BUILD)/final.def $(TILE_BUILD)/final.v $(TILE_BUILD)/final.spef: $(TILE_B
 	@test -f $@
 
 # GDS: the kit's cells and the routed partition under the routed top. The SRAMs have no layout
-# in the kit and stay empty cells, to be replaced at chip assembly.
+# in the kit and are drawn from their LEF pins, to be replaced at chip assembly.
 TILE_ASAP7 := $(FLOW_HOME)/platforms/asap7
 $(TILE_BUILD)/gds.inputs: $(TILE_BUILD)/final.def $(BUILD)/sms_port/final.gds tile-force
 	$(call tile_hash_inputs,$(TILE_BUILD)/final.def $(BUILD)/sms_port/final.gds $(BUILD)/sms_port/abstract/sms_port.lef flow/common/finish.py,$(PYTHON_EXE) -c 'import klayout; print(klayout.__version__)')
@@ -142,7 +142,7 @@ $(TILE_BUILD)/final.gds: $(TILE_BUILD)/gds.inputs
 	  --lef $(TILE_ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TILE_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(TILE_ASAP7)/lef/fakeram_256x64.lef $(TILE_ASAP7)/lef/fakeregfile_64x64.lef $(BUILD)/sms_port/abstract/sms_port.lef \
 	  --gds $(foreach vt,L R SL,$(TILE_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) --block-gds $(BUILD)/sms_port/final.gds \
-	  --allow-empty 'fake.*' --out $@ > $(TILE_BUILD)/finish.log 2>&1 || { tail -20 $(TILE_BUILD)/finish.log; exit 1; }
+	  --pins-only 'fake.*' --out $@ > $(TILE_BUILD)/finish.log 2>&1 || { tail -20 $(TILE_BUILD)/finish.log; exit 1; }
 	@tail -1 $(TILE_BUILD)/finish.log
 
 # Layout picture of the routed tile
