@@ -68,6 +68,16 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the top'
 
 # Clock-domain crossings and asynchronous inputs of the top (the plan's Register port and Resets).
 # The partitions' own crossings are judged in the partition's run.
+# The raw resets also enter the hardened partitions, whose inside this run takes as a black box.
+# Each partition pin feeds the partition's own two-flop reset synchronizers, which its own run
+# judges under the reset scheme (run port_route_2).
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port*_rst_n"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+modes = ["func"]
+reason = "a raw reset into a partition pin, behind which the partition's own reset synchronizers stand, judged in the partition's run"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "port*_rst_n", "cfg_rst_n"]
