@@ -112,5 +112,9 @@ for error in errors:
 if errors:
     sys.exit(1)
 
-streamed.write(args.out)
+# Without the writer's time stamps, the same database gives the same bytes, so a rebuilt GDS can
+# be compared with the one that was signed off
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+streamed.write(args.out, save_options)
 print(f"finish: {args.out} with {sum(1 for _ in streamed.each_cell()) - 1} cells under {args.top}")
