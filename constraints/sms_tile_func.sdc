@@ -30,6 +30,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
 set_load 5 [all_outputs]
 
+# Transition limit at the top of the cells' delay tables, which sign-off's electrical check also
+# holds every pin to. The partition's abstract gives its pins no limit of their own, so without
+# this the read bus reached a partition pin with a 2,083 ps transition and 695 ps of wire delay,
+# unseen by repair, and 1,008 pins were over 320 ps at SS (run tile_route_4).
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -96,9 +96,11 @@ report_stage_timing global_route_first $build_dir SS FF
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route_step repair_design -end_incremental -allow_congestion -verbose \
+global_route_step repair_design -end_incremental -resistance_aware -critical_nets_percentage 20 -allow_congestion -verbose \
   -congestion_report_file $build_dir/congestion_repair_design.rpt
 
+# The incremental routes keep the resistance-aware assignment: without it the last one took setup
+# from -47.3 ps after repair to -231.3 ps (run tile_route_2).
 # Setup, then hold. Setup repair is bounded: on the global route of run tile_route_1 it took the
 # worst slack from -658.5 ps to -276.1 ps in its first 1,400 iterations (40 minutes) and then
 # levelled off on the partitions' rd_data pins (-271.4 ps after 3,020 iterations, when the run was
@@ -108,7 +110,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 1200 -verbo
 hold_repair -hold_margin 10 -max_buffer_percent 10 -verbose
 global_route -start_incremental
 detailed_placement
-global_route_step repair_timing -end_incremental -allow_congestion -verbose \
+global_route_step repair_timing -end_incremental -resistance_aware -critical_nets_percentage 20 -allow_congestion -verbose \
   -congestion_report_file $build_dir/congestion_repair_timing.rpt
 check_placement -verbose
 global_connect
