@@ -50,3 +50,13 @@ reset-unknowns-tile:
 
 gate-sim-selftest:
 	$(GATE_SIM) selftest --work build/gate_sim/selftest
+
+# Well taps of the tile's GDS with the partitions' own taps counted, standing in for sign-off's
+# lvs 'wells' item at the tile (signoff/pending), and the check's bad cases
+CHECK_WELLS := $(PYTHON_EXE) scripts/check_wells.py
+.PHONY: check-wells-tile check-wells-selftest
+check-wells-tile:
+	$(CHECK_WELLS) --gds build/sms_tile/final.gds --top sms_tile
+
+check-wells-selftest:
+	$(CHECK_WELLS) --selftest build/check_wells_selftest

@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff build-port build-tile signoff-port signoff-tile
 signoff:
 	scripts/run_checks.sh build-port signoff-port build-tile signoff-tile \
-	  reports flat-timing scan-shift reset-unknowns
+	  reports flat-timing scan-shift reset-unknowns check-wells-tile
 
 build-port: gds-port abstract-port final-picture-port
 
