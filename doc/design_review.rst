@@ -98,23 +98,23 @@ run records.
      - serious
      - Three 2:1 stages (north or south, column pair, tile half), so no vertical cut carries more
        than 1,024 write bits and about 2,300 wires cross the centre.
-     - Open. The first global route of the first tile placement (run tile_place_1) ended after
-       five rip-up rounds with 100,529 overflow (M4 53,198, M2 23,204, M6 21,427, M3 1,772, M5 813,
-       M7 115), so the congestion is real at the 150 um strip. The
-       strip was then widened to 200 um, which brings the overflow down to 1,743 (run tile_place_3),
-       1,027 of it on the port clock nets to the partitions' outer edges. With the port_clk pins on
-       the partitions' inner edge, a 4 um channel round the partition rows and the tile's link
-       flops in it, the placed tile's overflow is 1,814 (run tile_place_5), most of the listed
-       regions on the port clock nets before their trees. After the clock trees (run
-       tile_route_1), the strip's congestion clears under FastRoute's iterations: with M7 free over
-       the partitions, the clock trees' nets on the default rule and the nets that had no L-shaped
-       route past a partition mended, the overflow regions fell from 520 after five iterations to
-       122 after ten and 14 after fifteen, and the first global route ended with no overflow
-       after 19 iterations. On the corrected floorplan of run tile_route_2 the first global route
-       and the incremental routes after repair_design and after setup and hold repair all end
-       with no overflow, with the stock layer assignment and with the resistance-aware one that
-       the stage now uses (wirelength 4,041,641 um). The finding stays open until the detailed
-       route confirms it.
+     - Closed by run tile_route_4. The first global route of the first tile placement (run
+       tile_place_1) ended after five rip-up rounds with 100,529 overflow (M4 53,198, M2 23,204, M6
+       21,427, M3 1,772, M5 813, M7 115), so the congestion was real at the 150 um strip. The
+       strip was then widened to 200 um, which brought the overflow down to 1,743 (run
+       tile_place_3), 1,027 of it on the port clock nets to the partitions' outer edges. With the
+       port_clk pins on the partitions' inner edge, a 4 um channel round the partition rows and
+       the tile's link flops in it, the placed tile's overflow was 1,814 (run tile_place_5), most
+       of the listed regions on the port clock nets before their trees. After the clock trees (run
+       tile_route_1), with M7 free over the partitions, the clock trees' nets on the default rule
+       and the nets that had no L-shaped route past a partition mended, the first global route
+       ended with no overflow after 19 iterations. On the corrected floorplan of run tile_route_2
+       the first global route and the incremental routes after repair_design and after setup and
+       hold repair all end with no overflow (wirelength 4,041,641 um), and in run tile_route_4 the
+       detailed route ended with no violation after 21 iterations (3,873,242 um) and sign-off's
+       routing check passed. The far write path itself still misses setup, by 380.0 ps at SS, for
+       want of repeaters on wires of up to 700 um rather than for congestion; that miss stands in
+       ``signoff/pending`` (sms_tile:slack).
    * - 10
      - Sixteen 12 um bank channels and 10.5 um at each end of a 525 um tile break the 10 um
        channel limit.

@@ -305,11 +305,15 @@ functional repair at global route.
 Not run or not covered
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile is not routed yet, so both tile reports fail with the message that its database is
-missing. The flat reading of the tile has been run only on the tile's synthesized netlist with a
-hand-written SPEF for the partition pins' nets, which checked the merge and the tracing across the
-partition pins but gave no tile figure. The SRAMs have a typical view only, which serves both
-corners at the tile. The sixteen bad cases of ``make reports-selftest`` all failed with their
+On the routed tile of run tile_route_4 the area report passes (hold buffers 6.55% of the top's
+cell area, func 6.00% and shift 0.55%, no SLVT cell) and the clock report fails in both modes:
+in func at SS the partitions' core_clk pins at 350.8 to 362.6 ps against 310 ps and the spread
+across the hierarchy at 266.6 ps (190.8 ps at FF) against 100 ps, while the latest flop at 570.8
+ps, the partitions' own trees (192.6 to 193.4 ps, skew 26.0 ps) and the port trees (skew 60.4 to
+61.2 ps) pass; in shift the partitions' pins at 764.0 to 775.9 ps, the latest flop at 963.9 ps and
+port-tree skews of 87.6 to 112.2 ps. The figures, with the reading of each, are in the run's
+record. The tile's SDCs of that run set no transition limit, so its slew column has none. The
+SRAMs have a typical view only, which serves both corners at the tile. The sixteen bad cases of ``make reports-selftest`` all failed with their
 expected messages on the partition of 24 December 11:32.
 
 Flat timing
@@ -368,6 +372,14 @@ of the halves. On the placed tile with a top SPEF estimated from the placement
 (``estimate_parasitics -placement -spef_file``), every partition kept its own parasitics after
 the later reads, no driver was partly annotated, and the top driver of ``u_port0/rd_data[5]``
 saw its load grow by the 2.1 fF of the partition's half of the net.
+
+On the routed tile of run tile_route_4 the flat timing fails: func SS setup -469.9 ps on 6,229
+endpoints (the read bus into the partitions), func FF hold -6.1 ps on 4 scan endpoints of the
+banks, and shift hold -55.7 ps at SS (581 endpoints) and -83.1 ps at FF (975) on paths inside the
+partitions from the ingress FIFO (port clock) to the ingress data register (core clock). The
+partition's own shift SDC times its two clock pins as one clock with no skew between them; at the
+tile they are fed through different muxes and trees. 6,445 drivers have no load, all of the
+kinds named above, and no driver lacks parasitics.
 
 Partition alone
 ~~~~~~~~~~~~~~~

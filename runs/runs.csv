@@ -27,3 +27,5 @@ release_2,sms_port,signoff,db4f072,16.0,0,3.8,0,0,5625.0,,runs/release_2.rst
 tile_route_1,sms_tile,global_route,05eeed6,-1074.8,-238979.5,-154.4,0,,,,runs/tile_route_1.rst
 tile_route_2,sms_tile,global_route,29ab099,-385.6,-83652.7,-48.3,0,,6984.4,,runs/tile_route_2.rst
 tile_route_3,sms_tile,global_route,e96e22d,-231.3,-1562.7,0.3,0,,6525.8,,runs/tile_route_2.rst
+tile_route_4,sms_tile,route,6f57b66,-380.0,-43360.5,-6.1,0,0,6525.8,53375,runs/tile_route_4.rst
+tile_route_4,sms_tile,signoff,dc7b45c,-380.0,-43360.5,-6.8,0,4,6525.8,53375,runs/tile_route_4.rst

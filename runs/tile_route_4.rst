@@ -1,0 +1,213 @@
+The tile's detailed route, GDS and first whole sign-off run
+============================================================
+
+Run tile_route_4 takes the resistance-aware global-route database of run tile_route_3 (record
+``runs/tile_route_2.rst``; stage scripts at commit e96e22d, route and final stages unchanged since
+commit 6f57b66) through the detailed route, fill, extraction and GDS, and runs the whole sign-off
+command on the result in both modes. The layout picture is ``runs/tile_route_4.png``.
+
+Detailed route
+--------------
+
+The run of the previous day's work stopped with the machine at the end of its first repair
+iteration, so ``make route-tile`` started again from the same database at 12 threads. It repeated
+that run's first pass exactly (61,320 violations) and then ended clean::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 16:38:06, elapsed time = 01:46:50, memory = 31174.66 (MB), peak = 36579.76 (MB)
+  router_violations 0
+
+==============  ==================================================================================
+iteration       violations left
+==============  ==================================================================================
+0 to 5          61,320 / 11,906 / 9,848 / 812 / 176 / 70
+6 to 10         46 / 38 / 36 / 32 / 32
+11 to 21        falling to 3 by the 17th, 2 by the 19th, 0 after the 21st
+==============  ==================================================================================
+
+Wire length is 3,873,242 um against 4,041,641 um in the global route: M2 950,350, M3 864,134,
+M4 762,148, M5 427,036, M6 602,880 and M7 266,692 um, with 1,405,827 vias. The router kept to M7
+and below (no wire on M8 or M9).
+
+Fill, extraction and the flow's timing
+--------------------------------------
+
+The final stage placed 3,536,979 filler cells, checked the placement, macros and supplies, wrote
+the database, DEF, netlist and SPEF, and timed the tile on its extracted parasitics with the
+partition's abstract (``route_summary.txt``, at SS for setup and FF for hold):
+
+=========================================  ============================  ==========================
+figure                                     end of global route           routed and extracted
+=========================================  ============================  ==========================
+setup WNS / TNS, func, SS                  -231.3 / -1,562.7 ps          -380.0 / -43,360.5 ps
+hold WNS / TNS, func, FF                   +0.3 / 0 ps                   -6.1 / -12.7 ps
+core_clk at the partitions' pins, SS       333.7 ps                      340.2 to 351.7 ps
+top registers' core_clk spread, SS         254.3 ps                      266.6 ps (304.1 to 570.8)
+SRAM clock pins, SS                        (not listed)                  388.5 to 449.6 ps
+port clocks at the link flops, SS          441.9 to 495.2 ps             409.0 to 475.3 ps, skew <= 52.9
+hold buffers, share of the top's area      6.55%                         6.55% (5,865 cells, 427.6 um2)
+=========================================  ============================  ==========================
+
+The GDS (``make gds-tile``) holds 191 cells under ``sms_tile``, with the routed partition streamed
+in and the SRAMs as empty cells.
+
+Reading the paths
+-----------------
+
+The worst setup path is the same write-data path as at global route, from ``u_port3/wr_data[181]``
+to ``g_bank[2].u_bank.write_word_reg[53]``. Three placement buffers carry it across the strip, and
+the last, a BUFx2, drives 45.4 fF (35.1 fF at global route) with a 382.5 ps transition, after which
+the AO222 of the bank's write mux takes 298.6 ps. Over the 101 driver pins that appear in both
+path reports with the same cell, the extracted load is 1.02 times the global-route estimate at the
+median and 1.11 times for loads over 15 fF, so the estimate is close; the difference in slack
+comes from slews that grow along paths that the repair left at the limit.
+
+The top's own report cannot see the largest delays. The read bus leaves the read register through
+``place61855``, a BUFx16f that drives 151.1 fF of wire, about 700 um on M4 to M7, to the
+``rd_data[92]`` pins of three partitions. The partition's abstract gives its input pins no
+transition limit, and the cells' Liberty allows 4,000 ps, so nothing flagged that the wire reaches
+``u_port3/rd_data[92]`` with a 2,082.6 ps transition after 695.2 ps of wire delay. In the flat
+timing (below) the hold buffer behind that pin in the partition then takes 1,002.7 ps.
+
+Hold misses are four scan paths between the banks' write-word registers (QN to SI, timed in func
+as well, -1.2 to -6.1 ps) and the register port's ``cfg_wdata[0]`` input (-3.0 ps).
+
+Repair after routing
+--------------------
+
+Three short diagnostics on the routed partition (``build/sms_port/routed.odb`` with its extracted
+SPEF, one to three threads, outside make) tried the usual engineering-change order: setup repair
+with a 40 ps margin under an incremental global route, then an incremental detailed route. The
+repair changed one flop (a threshold-voltage swap in the first two runs, a larger drive in the
+third), and each detailed route then stopped before routing anything::
+
+  [ERROR DRT-1231] Pin u_ingress.g_buffer\[1\].g_word\[5\].stored_reg\[18\]/D does not have access point
+
+That pin belongs to a flop that the repair did not touch, and running ``pin_access`` first made
+no difference. The repair's own slack figures were not trustworthy either: after the one change
+it reported +50.7 ps (swap) and +41.3 ps (drive) where the extracted figure had been +16.0 ps,
+since a changed net loses its extracted parasitics, and the incremental global route, read back
+from the database, routed no net (``Routed nets: 0``, demand 0 on every layer). A repair after the detailed route therefore needs the route and the
+repair in one session; until then the tile's timing has to be met before the detailed route.
+
+Sign-off, whole, both modes
+---------------------------
+
+``signoff run signoff/sms_tile.toml -j 8 --record`` ran every check on the routed tile in 1 h 54
+min (commit dc7b45c, which differs from the flow's commit only in the configuration's
+``patience = 3``)::
+
+  SIGNOFF FAIL sms_tile (not signed off): 22 passed; failed: crossings, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Passed: lock, design, bench (24 items), coverage, mutants (the same four survivors as the bench's
+own list), gatesim (22), size, equiv, rtl, structure, placement, macros (15), grid, routing (6 of
+6: no open, short or rule fault in the routed nets), power (151.9 mW on the workload), corners,
+parasitics, sdc (30), constrained (19), exceptions, levels (the partition's passing run on the
+same GDS) and goals. The 16 figures went to ``runs/signoff.csv``.
+
+=============  ====================================================================================
+check          what failed
+=============  ====================================================================================
+slack          setup func SS -380.0 ps (942 of 19,678 endpoints, 43.36 ns in all) and TT -62.2 ps
+               (3); hold func FF -6.1 ps (4), shift SS -6.8 ps (6, the worst ``scan_in[17]`` to
+               ``u_port4_link_stage.tx_valid_out_reg/SI``), shift TT -1.8 ps (5), shift FF -6.1 ps (4)
+electrical     slew over the 320 ps limit on 1,008 pins at SS (worst ``row_crossing_buf_13/A``
+               2,838 ps), 118 at TT and 91 at FF, in both modes; ``place61845/Y`` at 95.3 fF against
+               92.16 fF; 13 input ports (``cfg_wdata[0]`` and the eight ``port*_rst_n`` among them)
+               meet logic with no buffer
+clocks         clock slew at TT 134.5 ps against 60 ps on 231 of 4,735 clock pins (worst
+               ``g_bank[15].u_bank.write_enable_reg/CLK``), in both modes; the register port's
+               ``port_capture_reg`` clock pins 74.6 ps (SS) and 54.3 ps (TT) from the mean arrival
+               against 47.05 ps
+ir             static drop VDD 6.15% (43 mV) and VSS 3.81% (26.7 mV) at the queue RAM in the centre of
+               the strip, against 1.5%
+drc            the SRAM pins missing from the GDS (below); M7.W.2, four markers on the four M7
+               straps at the east end (x 584.5 to 592.8 um), which pdngen drew 0.736 um wide against
+               the 0.544 um of the other 214 and the rule's 0.64 um
+lvs            21,416 shapes of the database missing from the GDS, all on the SRAMs' M4 pins;
+               1,024 n-wells with no tap (below)
+crossings      ``reset/core_rst_n``: the raw resets reach the 16 reset pins of the partitions, which
+               the check takes as black boxes
+=============  ====================================================================================
+
+Three of these were faults of the project's files, each fixed after the run:
+
+- The GDS held the SRAMs as empty cells (the kit ships no layout for them), while sign-off compares
+  a black box's pins. ``flow/common/finish.py`` now draws each SRAM from its LEF pins, the metal on
+  the drawing layer and the names on the pin datatype, as the kit draws its cells' pins (commit
+  6e921d9). The LEF has to be read on its own: read through the DEF, the macro stays a ghost cell.
+  The GDS writer also leaves out its time stamps now, so that a rebuilt GDS equals the signed-off
+  one byte for byte (commit 286b3b3); the partition's GDS, rebuilt by that change, was signed off
+  again (below).
+- The tile's configuration named no scheme for the resets that enter the partitions. A crossing
+  entry now takes them as 'other', with the reason that the partition's own reset synchronizers
+  stand behind each pin and are judged in the partition's run (commit fecf34d).
+- The wells item counts the tile's own tap cells only. The project's check
+  (``scripts/check_wells.py``) reproduces its figure when it counts the same way: with the tile's
+  19,567 tap cells, 1,024 n-well pieces touch no tap, 128 in each partition; with the partitions'
+  taps as well (28,783 in all) every one of the 4,102 n-well pieces touches one. The partition's
+  own run passes wells on the same GDS. The item stands in ``signoff/pending`` as a 'tool:' row,
+  and ``make check-wells-tile`` stands in for it.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists and SPEFs in OpenSTA, each mode at SS and FF
+(about 12 minutes a session):
+
+================  ==========================================  ==========================================
+mode, corner      setup                                       hold
+================  ==========================================  ==========================================
+func SS           -469.9 ps, 6,229 endpoints                  +12.2 ps
+func FF           -160.4 ps, 9 endpoints                      -6.1 ps, 4 endpoints (the banks' scan paths)
+shift SS          +238.2 ps                                   -55.7 ps, 581 endpoints
+shift FF          +521.7 ps                                   -83.1 ps, 975 endpoints
+================  ==========================================  ==========================================
+
+The worst func path runs from the read register to a partition's egress buffer through the read
+bus described above. The shift hold misses lie inside the partitions, from the ingress FIFO's
+storage (port clock) to the ingress data register (core clock), at -19.7 to -55.7 ps at SS in each
+of the eight. In shift both clock pins of a partition carry scan_clk, and the partition's own
+shift SDC times them as one clock with no skew between its two pins, which is where its +3.8 ps
+came from; at the tile the two pins are fed through different muxes and trees, and in shift the
+port clock pins arrive up to 112 ps apart from one another (below). The partition's shift hold
+needs the skew between its pins as a margin, or the tile's shift trees need to match.
+
+Own reports and simulations
+---------------------------
+
+``make clock-report-tile`` (flat, with both levels' SPEF) fails in both modes. In func at SS the
+latest core_clk flop is at 570.8 ps from the root (595 ps budget), each partition's tree is 192.6
+to 193.4 ps with 26.0 ps of skew (255 and 70 ps), and the port trees 113.3 to 116.2 ps with
+60.4 to 61.2 ps of skew (350 and 80 ps); it fails the core_clk pins of the partitions at 350.8 to
+362.6 ps against 310 ps, and the spread across the hierarchy, 266.6 ps at SS and 190.8 ps at FF
+against 100 ps. In shift the scan clock reaches the partitions' core_clk pins at 764.0 to
+775.9 ps, the latest flop at 963.9 ps, and the port trees spread 87.6 to 112.2 ps against 80 ps.
+Its slew column has no limit, since the SDCs of this run set no transition limit.
+
+``make area-report-tile`` passes: hold buffers 6.55% of the top's cell area (func 6.00%, shift
+0.55%) against 10%, no SLVT cell.
+
+On the final netlist ``make scan-shift-tile`` passes all 18 chains (with the partitions'
+chains), and ``make reset-unknowns-tile`` passes 17 of 17.
+
+Fixes for the next run
+----------------------
+
+Committed (dcb3949), and rebuilding the tile from its floorplan:
+
+- ``set_max_transition 320`` in both tile SDCs, so that placement and global-route repair see the
+  slew that sign-off's electrical check holds every pin to, the abstract's pins included;
+- the resistance-aware layer assignment in the two incremental global routes as well.
+
+A run of the committed flow with these two changes started from the floorplan in a separate
+work tree; at its clock stage setup was -8.7 ps and hold +9.9 / +6.9 ps (estimates), and its
+global route was still running when this record was written.
+
+Not yet done, each read from this run: a stronger grid for the strip's memories (the queue RAM
+sits 43 mV down; the SRAM grid feeds each memory through M6 straps 20 um apart, and pdngen left
+out 56 M2-to-M7 stacks beside the queue RAM, ``PDN-0195`` at x 295.9 um, and could not place 81
+at x 196.8 um, ``PDN-0110``); the M7 strap
+width at the east end; clock slew at the SRAM and bank-register leaves; buffers on the 13 input
+ports; the shift-mode skew between each partition's clock pins; and a repair after the detailed
+route, which needs the route and the repair in one session (above).

@@ -8,7 +8,7 @@ sixteen 256x64 banks, keeps one pointer queue per output in a 64x64 two-port reg
 reads one cell every two core cycles into a register that every partition sees. At full load the
 tile carries 425 Gb/s.
 
-![Placed tile: eight partitions in two rows, the 16 banks and the queue RAM in the central strip (run tile_place_1, 150 um strip)](runs/tile_place_small.png)
+![Routed tile: eight partitions in two rows, the 16 banks and the queue RAM in the 200 um strip between them (run tile_route_4)](runs/tile_route_4.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, protocols,
 resets) and [doc/plan.rst](doc/plan.rst) (floorplan, clocking, pipeline, budgets, protocol
@@ -25,21 +25,21 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -231.3 ps at the end of global route (20 worst endpoints listed, TNS -1,562.7 ps), not detail-routed | port_route_2, tile_route_2 |
-| hold at FF | slack >= 0 | +3.8 ps signed off | +0.3 ps func at the end of global route; shift +10.0 ps after the trees (estimate), not detail-routed | port_route_2, tile_route_2 |
+| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -380.0 ps routed and extracted (942 of 19,678 endpoints, TNS -43,360.5 ps); flat across the hierarchy -469.9 ps (6,229 endpoints) | port_route_2, tile_route_4 |
+| hold at FF | slack >= 0 | +3.8 ps signed off | -6.1 ps func (4 scan endpoints), shift -6.8 ps at SS (6 endpoints); flat in shift -83.1 ps inside the partitions (975 endpoints) | port_route_2, tile_route_4 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
 | outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 59.2% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_2, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | partition pins 333.7 ps, top registers up to 563.8 ps at global route | port_route_2, tile_route_2 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 254.3 ps across the top's registers at global route | port_route_2, tile_route_2 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | link flops 441.9 to 495.2 ps, skew at most 49.9 ps (all eight ports, at global route) | port_route_2, tile_route_2 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.55% at the end of global route (6.58% after the trees) | port_route_2, tile_route_2 |
-| SLVT cells | <= 35% | 5.6% of cells | not measured yet | port_route_2, own area report |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | flat 570.8 ps to the latest flop; partition pins 350.8 to 362.6 ps, 192.6 to 193.4 ps inside (func, SS); in shift 963.9 ps | port_route_2, tile_route_4 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 26.0 ps inside each partition; 266.6 ps across the hierarchy (func, SS) | port_route_2, tile_route_4 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | 113.3 to 116.2 ps inside the partitions; skew 60.4 to 61.2 ps in func, 87.6 to 112.2 ps in shift (SS) | port_route_2, tile_route_4 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.55% (func 6.00%, shift 0.55%) | port_route_2, tile_route_4 |
+| SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_4 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
-| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below in the flow's settings | check-floorplan-port, check-floorplan-tile |
+| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 21 iterations | check-floorplan-port, tile_route_4 |
 | global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route | port_clock_1, tile_route_2 |
-| static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | not measured yet | port_route_2, release_1 |
+| static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
 
@@ -48,11 +48,25 @@ typical-only views.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
-figures twice (runs release_1 and release_2). The tile is not signed off and not detail-routed. What
-passes on every landing is the CI set below: the locked limits, the design description, all
-eleven bench runs on the RTL, mutants and coverage, the partition's flow through global
-placement, the early sign-off checks of both levels, and the floorplan and scan check of the
-placed partition with its bad cases.
+figures twice (runs release_1 and release_2). What passes on every landing is the CI set below:
+the locked limits, the design description, all eleven bench runs on the RTL, mutants and coverage,
+the partition's flow through global placement, the early sign-off checks of both levels, and the
+floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
+
+The tile is routed but not signed off (run tile_route_4, record `runs/tile_route_4.rst`). Its
+detailed route ended with no violation after 21 iterations (1 h 47 min on 12 threads), and its
+GDS holds the routed partition eight times. The whole sign-off run in both modes passed 22 checks,
+among them bench, gatesim, equiv, rtl, routing, power (151.9 mW) and levels, and failed slack,
+electrical, clocks, ir, drc, lvs and crossings; each failing item stands in `signoff/pending` with
+its figure. Three of those failures were faults of the project's own files and are fixed: the
+SRAMs are now drawn from their LEF pins in the GDS, and the resets into the partitions have a
+listed crossing scheme (to be confirmed by the next run); the third is sign-off's own: its lvs
+`wells` item counts only the tile's own tap cells and so lists the partitions' 1,024 row wells,
+whose taps lie in the partition's GDS. That item stays open as a `tool:` row, and
+`make check-wells-tile` (`scripts/check_wells.py`, with bad cases in CI) stands in for it: every
+n-well piece of the tile's GDS, the partitions' included, touches a tap. The scan shift through all
+18 chains and the four-state reset simulation (17 of 17) pass on the tile's final netlist, and the
+own area report passes.
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
@@ -60,20 +74,19 @@ behind the clock mux and the partition's tree. In shift the functional inputs ar
 asynchronous inputs, since no register stores them with scan_en at 1. The tile's global route
 needs M7 free over the partitions, the clock nets on the default rule, the nets that had no
 L-shaped route past a partition mended (run tile_route_1), every partition and top pin on its
-routing track, and resistance-aware layer assignment (run tile_route_2). With the stock
-assignment FastRoute put read-data wires of about 450 um on M2 and M3, and setup missed by
-385.6 ps at the end of the stage; with the resistance-aware one it misses by 231.3 ps, hold
-passes, and every route of the stage ends with no overflow. The scan shift simulation through
-all 18 chains and the four-state reset simulation pass on the tile's clock-stage netlist
-(tile_route_2); on the final netlist they have not run.
+routing track, and resistance-aware layer assignment (run tile_route_2).
 
-Open: the tile's detailed route (started on the global-route database of run tile_route_2),
-GDS and whole sign-off run in both modes, the flat timing and the own clock and area reports on
-the routed tile, and the simulations of its final netlist. The items that the own reports fail
-stand in `signoff/pending`: the routed partition fills 59.2% of its core against the 52% that
-sized it, and at the tile's clock stage the partitions' core_clk pins come at 399.7 ps against
-the plan's 310 ps and the top's registers spread over 272.4 ps (estimates). Four mutants survive
-the bench; the reasons are in [doc/verification.rst](doc/verification.rst).
+Open, with the run that measured it: setup misses by 380.0 ps at SS on the write- and read-data
+wires across the strip (-469.9 ps flat across the hierarchy), which carry too few repeaters;
+1,008 pins exceed sign-off's 320 ps transition limit, which the tile's SDCs did not state (they
+do now, commit dcb3949, together with resistance-aware layers in the incremental global routes,
+and a rebuild of the tile from its floorplan with both was started); clock slew at the banks' leaves;
+static IR drop of 6.15% at the queue RAM; four over-wide M7 straps at the east end; the
+partitions' core_clk pins at 350.8 to 362.6 ps against 310 ps and 266.6 ps of core_clk spread
+across the hierarchy; in shift, hold misses of up to 83.1 ps inside the partitions flat, where the
+partition's shift SDC assumes no skew between its two clock pins (all tile_route_4). The routed
+partition fills 59.2% of its core against the 52% that sized it. Four mutants survive the bench;
+the reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## RTL freeze
 
@@ -96,12 +109,13 @@ the routed partition are built by `make signoff`, not by CI. It runs, and counts
 | `early-port` | `signoff run signoff/sms_port.toml --early` on the placed partition |
 | `check-floorplan-port` | the project's floorplan and scan check on the placed partition |
 | `check-floorplan-selftest` | the same check on bad inputs in tests/cases, each of which must fail |
+| `check-wells-selftest` | the well-tap check (`scripts/check_wells.py`) on small layouts, a tapped one that must pass and bad ones that must fail |
 | `synth-tile` | synthesis of the top with the partition as a black box |
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
 `make signoff` builds both levels from a clean checkout to GDS (the partition about 65 minutes on
-eight threads), runs `signoff run` on each and then the project's own checks; it is not yet
-complete for the tile. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
+eight threads), runs `signoff run` on each and then the project's own checks (clock and area reports, flat
+timing, scan shift, reset simulation and well taps); the tile takes about 8 hours of it. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
 shift and four-state reset simulations.
