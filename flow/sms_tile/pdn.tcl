@@ -13,8 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M7
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# The straps are not snapped to the M7 tracks: snapped, pdngen drew the last four at the east end
+# 0.736 um wide against the deck's 0.64 um maximum (M7.W.2 in run tile_route_4), failed 81 of the
+# M2-to-M7 stacks (PDN-0110) and dropped 56 (PDN-0195). Unsnapped, on the same floorplan, all 224
+# are 0.544 um wide, no stack fails and 20 are dropped.
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.2 \
-  -extend_to_boundary -snap_to_grid
+  -extend_to_boundary
 add_pdn_connect -grid tile -layers {M1 M2}
 # pdngen spaces V6 cuts 34 nm apart where the deck wants 45, so every connection that makes V6
 # gets a wider cut pitch
