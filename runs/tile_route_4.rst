@@ -141,7 +141,10 @@ Three of these were faults of the project's files, each fixed after the run:
   again (below).
 - The tile's configuration named no scheme for the resets that enter the partitions. A crossing
   entry now takes them as 'other', with the reason that the partition's own reset synchronizers
-  stand behind each pin and are judged in the partition's run (commit fecf34d).
+  stand behind each pin and are judged in the partition's run, and the reset entry keeps the
+  top's own two resets, since the port resets enter the partitions alone (commits fecf34d and
+  the next). ``signoff run --only crossings`` then passed every crossing item (8 of 8 once the
+  pending row that it had made needless was removed).
 - The wells item counts the tile's own tap cells only. The project's check
   (``scripts/check_wells.py``) reproduces its figure when it counts the same way: with the tile's
   19,567 tap cells, 1,024 n-well pieces touch no tap, 128 in each partition; with the partitions'
@@ -194,20 +197,22 @@ chains), and ``make reset-unknowns-tile`` passes 17 of 17.
 Fixes for the next run
 ----------------------
 
-Committed (dcb3949), and rebuilding the tile from its floorplan:
+Committed, each rebuilding the tile from its floorplan or its grid:
 
 - ``set_max_transition 320`` in both tile SDCs, so that placement and global-route repair see the
-  slew that sign-off's electrical check holds every pin to, the abstract's pins included;
-- the resistance-aware layer assignment in the two incremental global routes as well.
+  slew that sign-off's electrical check holds every pin to, the abstract's pins included
+  (dcb3949);
+- the resistance-aware layer assignment in the two incremental global routes as well (dcb3949);
+- M7 straps not snapped to the tracks (14ace86). Snapped, pdngen widened the last four to
+  0.736 um, failed 81 M2-to-M7 stacks (``PDN-0110``) and dropped 56 (``PDN-0195``); a probe of the
+  grid stage on the same floorplan without the snap gave 224 straps of 0.544 um, no failed stack
+  and 20 dropped.
 
-A run of the committed flow with these two changes started from the floorplan in a separate
-work tree; at its clock stage setup was -8.7 ps and hold +9.9 / +6.9 ps (estimates), and its
-global route was still running when this record was written.
+A run of the flow at dcb3949 started from the floorplan in a separate work tree; at its clock
+stage setup was -8.7 ps and hold +9.9 / +6.9 ps (estimates), and its global route was still
+running when this record was written. A second, at 14ace86, started from the floorplan later.
 
 Not yet done, each read from this run: a stronger grid for the strip's memories (the queue RAM
-sits 43 mV down; the SRAM grid feeds each memory through M6 straps 20 um apart, and pdngen left
-out 56 M2-to-M7 stacks beside the queue RAM, ``PDN-0195`` at x 295.9 um, and could not place 81
-at x 196.8 um, ``PDN-0110``); the M7 strap
-width at the east end; clock slew at the SRAM and bank-register leaves; buffers on the 13 input
+sits 43 mV down; the SRAM grid feeds each memory through M6 straps 20 um apart); clock slew at the SRAM and bank-register leaves; buffers on the 13 input
 ports; the shift-mode skew between each partition's clock pins; and a repair after the detailed
 route, which needs the route and the repair in one session (above).

@@ -78,11 +78,12 @@ to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
 modes = ["func"]
 reason = "a raw reset into a partition pin, behind which the partition's own reset synchronizers stand, judged in the partition's run"
 
+# The port resets enter the partitions alone, so the entry above takes every one of their crossings
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "port*_rst_n", "cfg_rst_n"]
+from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "raw resets, each into a two-flop reset synchronizer of every domain that it clears, at the top and inside the partitions"
+reason = "raw resets, each into a two-flop reset synchronizer of every domain of the top that it clears"
 
 [[crossing]]
 scheme = "synchroniser"
