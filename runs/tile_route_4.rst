@@ -143,8 +143,9 @@ Three of these were faults of the project's files, each fixed after the run:
   entry now takes them as 'other', with the reason that the partition's own reset synchronizers
   stand behind each pin and are judged in the partition's run, and the reset entry keeps the
   top's own two resets, since the port resets enter the partitions alone (commits fecf34d and
-  the next). ``signoff run --only crossings`` then passed every crossing item (8 of 8 once the
-  pending row that it had made needless was removed).
+  the next). ``signoff run --only crossings`` then passed its seven crossing items and failed the
+  eighth only because the pending row for the reset item had become needless; the row is
+  removed.
 - The wells item counts the tile's own tap cells only. The project's check
   (``scripts/check_wells.py``) reproduces its figure when it counts the same way: with the tile's
   19,567 tap cells, 1,024 n-well pieces touch no tap, 128 in each partition; with the partitions'
