@@ -39,7 +39,14 @@ for path in args.gds:
     layout.read(path)
 
 # A hardened block's GDS holds the kit's cells again, identical, so its cells replace the ones
-# already read rather than adding shapes to them
+# already read rather than adding shapes to them. Its vias, though, come from its own DEF, and a
+# via of the same name may have other shapes there (VIA45_1_2_58_58 has a 0.12 x 0.096 um M4
+# enclosure at the tile and a smaller one in the partition), so this level's vias are renamed
+# first and the block's keep their own cells.
+if args.block_gds:
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            cell.name = f"{args.top}_{cell.name}"
 block_options = db.LoadLayoutOptions()
 block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in args.block_gds:
