@@ -121,24 +121,28 @@ clocks         clock slew at TT 134.5 ps against 60 ps on 231 of 4,735 clock pin
                against 47.05 ps
 ir             static drop VDD 6.15% (43 mV) and VSS 3.81% (26.7 mV) at the queue RAM in the centre of
                the strip, against 1.5%
-drc            the SRAM pins missing from the GDS (below); M7.W.2, four markers on the four M7
+drc            the shapes missing from the GDS (below); M7.W.2, four markers on the four M7
                straps at the east end (x 584.5 to 592.8 um), which pdngen drew 0.736 um wide against
                the 0.544 um of the other 214 and the rule's 0.64 um
-lvs            21,416 shapes of the database missing from the GDS, all on the SRAMs' M4 pins;
+lvs            21,416 shapes of the database missing from the GDS, all at the SRAMs' M4 pins;
                1,024 n-wells with no tap (below)
 crossings      ``reset/core_rst_n``: the raw resets reach the 16 reset pins of the partitions, which
                the check takes as black boxes
 =============  ====================================================================================
 
-Three of these were faults of the project's files, each fixed after the run:
+Three of these need a word: two were faults of the project's files, fixed after the run, and the third is sign-off's own:
 
-- The GDS held the SRAMs as empty cells (the kit ships no layout for them), while sign-off compares
-  a black box's pins. ``flow/common/finish.py`` now draws each SRAM from its LEF pins, the metal on
-  the drawing layer and the names on the pin datatype, as the kit draws its cells' pins (commit
-  6e921d9). The LEF has to be read on its own: read through the DEF, the macro stays a ghost cell.
-  The GDS writer also leaves out its time stamps now, so that a rebuilt GDS equals the signed-off
-  one byte for byte (commit 286b3b3); the partition's GDS, rebuilt by that change, was signed off
-  again (below).
+- 21,416 shapes of the database were missing from the GDS, all around the SRAMs' M4 power pins.
+  They are the M4 enclosures of the grid's ``VIA45_1_2_58_58`` vias: the partition's DEF defines
+  a via of the same name with a smaller enclosure, and reading the partition's GDS over the tile's
+  let the partition's cell replace the tile's. The tile's own vias are now renamed before the
+  partition's GDS is read (commit 8c48820); the via at 530.152, 190.992 um then has its full
+  0.12 x 0.096 um enclosure. Before this cause was found, the GDS was changed to draw each SRAM
+  from its LEF pins (metal and pin labels, as the kit draws its cells' pins) in place of an empty
+  cell (commit 6e921d9); that alone left the same 21,416 shapes missing (the first recheck of lvs),
+  and it stays, since it gives the chip team the memories' pins in the GDS. The GDS writer also
+  leaves out its time stamps now, so that a rebuilt GDS equals the signed-off one byte for byte
+  (commit 286b3b3); the partition's GDS, rebuilt by that change, was signed off again (below).
 - The tile's configuration named no scheme for the resets that enter the partitions. A crossing
   entry now takes them as 'other', with the reason that the partition's own reset synchronizers
   stand behind each pin and are judged in the partition's run, and the reset entry keeps the
@@ -152,6 +156,14 @@ Three of these were faults of the project's files, each fixed after the run:
   taps as well (28,783 in all) every one of the 4,102 n-well pieces touches one. The partition's
   own run passes wells on the same GDS. The item stands in ``signoff/pending`` as a 'tool:' row,
   and ``make check-wells-tile`` stands in for it.
+
+After these changes the partition's GDS was rebuilt (same content, no time stamps) and its whole
+sign-off run repeated: ``SIGNOFF PASS sms_port: 27 passed``, with the same figures as in
+``runs/signoff.csv`` (setup +16.0 ps, hold +3.8 ps, 3.92 mW), the record check now comparing
+them. The tile's crossings check, rerun alone, passed its seven crossing items. The tile's lvs
+and drc were rerun alone on the GDS with the pins drawn: lvs still missed the same 21,416
+shapes, which led to the via cause above; the rerun on the GDS with renamed vias was still going
+when this record was written.
 
 Flat timing
 -----------
