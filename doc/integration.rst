@@ -21,8 +21,12 @@ is a build output.
      - levels
      - contents
    * - GDS
-     - tile
-     - routed tile with the partitions and SRAMs merged in
+     - tile, partition
+     - routed tile with the routed partition placed eight times. The kit ships no layout for its
+       SRAMs, so ``fakeram_256x64`` and ``fakeregfile_64x64`` are cells that hold only their LEF
+       pins (metal on the drawing layer, names on the pin datatype), to be replaced by the
+       memories' layout at chip assembly. The tile's vias carry the prefix ``sms_tile_`` so that
+       they stay apart from the partition's vias of the same name.
    * - LEF
      - tile, partition
      - abstracts with pins and obstructions. The tile uses M1 to M7 and the partition M1 to M6.
