@@ -162,8 +162,9 @@ sign-off run repeated: ``SIGNOFF PASS sms_port: 27 passed``, with the same figur
 ``runs/signoff.csv`` (setup +16.0 ps, hold +3.8 ps, 3.92 mW), the record check now comparing
 them. The tile's crossings check, rerun alone, passed its seven crossing items. The tile's lvs
 and drc were rerun alone on the GDS with the pins drawn: lvs still missed the same 21,416
-shapes, which led to the via cause above; the rerun on the GDS with renamed vias was still going
-when this record was written.
+shapes, which led to the via cause above. On the GDS with renamed vias
+(``signoff run --only lvs,drc``) lvs passes gds/wires, gds/cells, devices, ports, shorts and
+opens (0 of 63,815 nets open), and fails only wells, which stands as the 'tool:' row above.
 
 Flat timing
 -----------

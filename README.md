@@ -59,8 +59,8 @@ GDS holds the routed partition eight times. The whole sign-off run in both modes
 among them bench, gatesim, equiv, rtl, routing, power (151.9 mW) and levels, and failed slack,
 electrical, clocks, ir, drc, lvs and crossings; each failing item stands in `signoff/pending` with
 its figure. Two of those failures were faults of the project's own files and are fixed: the
-GDS let the partition's vias replace the tile's vias of the same name (the check is being rerun
-on the corrected GDS), and the resets into the partitions had no listed crossing scheme (the
+GDS let the partition's vias replace the tile's vias of the same name (on the corrected GDS
+lvs passes all but the wells item below), and the resets into the partitions had no listed crossing scheme (the
 crossings check now passes). A third is sign-off's own: its lvs
 `wells` item counts only the tile's own tap cells and so lists the partitions' 1,024 row wells,
 whose taps lie in the partition's GDS. That item stays open as a `tool:` row, and
