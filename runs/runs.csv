@@ -29,3 +29,4 @@ tile_route_2,sms_tile,global_route,29ab099,-385.6,-83652.7,-48.3,0,,6984.4,,runs
 tile_route_3,sms_tile,global_route,e96e22d,-231.3,-1562.7,0.3,0,,6525.8,,runs/tile_route_2.rst
 tile_route_4,sms_tile,route,6f57b66,-380.0,-43360.5,-6.1,0,0,6525.8,53375,runs/tile_route_4.rst
 tile_route_4,sms_tile,signoff,dc7b45c,-380.0,-43360.5,-6.8,0,4,6525.8,53375,runs/tile_route_4.rst
+port_gds_rebuild,sms_port,signoff,286b3b3,16.0,0,3.8,0,0,5625.0,,runs/tile_route_4.rst

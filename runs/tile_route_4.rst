@@ -158,13 +158,15 @@ Three of these need a word: two were faults of the project's files, fixed after 
   and ``make check-wells-tile`` stands in for it.
 
 After these changes the partition's GDS was rebuilt (same content, no time stamps) and its whole
-sign-off run repeated: ``SIGNOFF PASS sms_port: 27 passed``, with the same figures as in
+sign-off run repeated (row port_gds_rebuild): ``SIGNOFF PASS sms_port: 27 passed``, with the same figures as in
 ``runs/signoff.csv`` (setup +16.0 ps, hold +3.8 ps, 3.92 mW), the record check now comparing
 them. The tile's crossings check, rerun alone, passed its seven crossing items. The tile's lvs
 and drc were rerun alone on the GDS with the pins drawn: lvs still missed the same 21,416
 shapes, which led to the via cause above. On the GDS with renamed vias
 (``signoff run --only lvs,drc``) lvs passes gds/wires, gds/cells, devices, ports, shorts and
 opens (0 of 63,815 nets open), and fails only wells, which stands as the 'tool:' row above.
+The drc part of that rerun was still going when this record was written, so the drc gds/wires
+row stays in ``signoff/pending``.
 
 Flat timing
 -----------
