@@ -10,6 +10,13 @@ set_dont_use_cells
 check_constraints
 check_macros
 
+# scan_clk is a clock in shift only, so the functional SDC leaves it and its gate's net to the ten
+# clock muxes as data. The clock stage builds that distribution, and the timing-driven placer's
+# repair had put a BUFx16f on the gate's net, so both nets stay untouched until placement ends.
+set core_mux [[lindex [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] 0] getInst]
+set scan_clock_nets [get_nets [list scan_clk [[[$core_mux findITerm B] getNet] getName]]]
+set_dont_touch $scan_clock_nets
+
 global_placement -density $place_density -timing_driven
 
 # The top's two chains follow the placement. The timing-driven placer may have put a buffer
@@ -29,13 +36,18 @@ set ::scan_report_dir $build_dir
 source flow/common/scan_stitch.tcl
 global_connect
 
-# Long wires and the read register's fan-out to eight partitions need buffers before timing
-# means anything. scan_en is let free for the repair, since its case analysis would leave its
+# A buffer at every input port, then buffers on long wires and on the read register's fan-out to
+# eight partitions, before timing means anything. Without buffer_ports, 13 inputs met logic or a
+# partition pin directly (cfg_wdata[0] and the eight port resets among them), which sign-off's
+# electrical check fails (run tile_route_4). The scan ports are let free for both steps, since
+# buffer_ports skips a port under case analysis and the case analysis on scan_en would leave its
 # 3,700 loads on one unbuffered net.
-unset_case_analysis [get_ports scan_en]
+set scan_controls [get_ports {scan_en scan_mode scan_in*}]
+unset_case_analysis $scan_controls
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $scan_controls
 detailed_placement
 
 # Setup repair on the long partition-to-partition and pin-to-pin wires, such as the register
@@ -45,6 +57,7 @@ repair_timing -setup -repair_tns 100
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+unset_dont_touch $scan_clock_nets
 
 global_connect
 check_macros
