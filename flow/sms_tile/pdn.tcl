@@ -29,12 +29,19 @@ add_pdn_connect -grid tile -layers {M2 M7} -cut_pitch $v6_pitch
 define_pdn_grid -name partition -macro -cells sms_port -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch $v6_pitch
 
-# SRAMs: M5 straps across their M4 pins and two M6 straps a net over each, so that no via stack
-# lands on the M6 tracks that cross the bank row
+# SRAMs: M5 straps across their M4 pins and M6 straps over each, so that no via stack lands on
+# the M6 tracks that cross the bank row. The memories draw their current from the M7 straps
+# through these two layers alone. With M5 straps 0.12 um wide and M6 straps 20 um apart, the
+# static drop at the memories' supply pins was 12.6 to 13.6 mV at the banks and 43 mV (6.15%) at
+# the queue RAM against 10.5 mV (1.5%), with every other cell within 1.3 mV (run tile_route_4).
+# The M5 straps between two M6 straps carry most of it (0.463 ohm a square: 10 um of a 0.12 um
+# strap is 38.6 ohm), so the M5 straps are 0.216 um wide (the next width of M5's width table
+# that the deck allows, 1.8 times the conductance) and the M6 straps 10 um apart, which halves
+# both the length and the current of each M5 segment: together about a seventh of the drop.
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.6 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch $v6_pitch
