@@ -231,12 +231,42 @@ proc below_root {net root} {
   return 0
 }
 
+# A memory's clock pin loads 25 fF, fifty flops' worth. Hung straight on a leaf net, it left the
+# leaf's 17 to 24 registers with 134.5 ps of clock slew at TT against sign-off's 60 ps (231 pins,
+# run tile_route_4). So each memory clock pin gets a buffer of its own, of the leaf driver's cell
+# and driven from the leaf driver's input, beside the pin: the same stages as the leaf's
+# registers, and the leaf's load as the tree builder left it.
+set sram_buffers 0
+proc sram_clock_buffer {iterm leaf} {
+  set block [ord::get_db_block]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set name clkbuf_sram_[incr ::sram_buffers]
+  set inst [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $parent
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+  # Beside the memory's edge that holds the pin, outside its 1 um halo
+  set pin_box [$iterm getBBox]
+  set macro_box [[$iterm getInst] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+    set x [expr {[$macro_box xMin] - 3 * $dbu}]
+  } else {
+    set x [expr {[$macro_box xMax] + 2 * $dbu}]
+  }
+  $inst setLocation $x [$pin_box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
 foreach {iterm root} $sram_clocks {
   set pin_box [$iterm getBBox]
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL"} continue
@@ -257,9 +287,9 @@ foreach {iterm root} $sram_clocks {
   if {$best eq ""} {
     utl::error FLW 830 "no register leaf below $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  utl::info FLW 831 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver"
+  set buffer [sram_clock_buffer $iterm $best]
+  utl::info FLW 831 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName] beside\
+    the driver of [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from it"
 }
 detailed_placement
 
@@ -345,6 +375,104 @@ estimate_parasitics -placement
 foreach clock {core_clk cfg_clk port0_clk port1_clk port2_clk port3_clk port4_clk port5_clk port6_clk port7_clk} {
   utl::info FLW 847 [format "%s mean register arrival %.1f ps at SS after the chains" $clock [mean_clock_arrival $clock SS]]
 }
+detailed_placement
+
+# Registers on port paths. Sign-off holds every register that a clocked port reaches, or that
+# reaches one, to within 5% of the period of its clock's mean register arrival at each corner.
+# Each such register that the tree left more than 20 ps early gets a chain of delay buffers in
+# front of its clock pin. The scan ports, resets and clocks have no port budget in this mode.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[regexp {^scan_|_rst_n$|_clk$} [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      # Back through buffers and inverters to the driving register
+      for {set depth 0} {$depth < 10} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential]} {
+          lappend registers $inst
+          break
+        }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} break
+        set net [[$inst findITerm A] getNet]
+      }
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+      # Forward through buffers and inverters to the registers that capture the port
+      set nets [list $net]
+      for {set depth 0} {$depth < 10 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential]} {
+              if {[[$load getMTerm] getName] in {D SI}} {
+                lappend registers $inst
+              }
+            } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+              lappend next [[$inst findITerm Y] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+proc register_delay_chain {inst count} {
+  set block [ord::get_db_block]
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  for {set index 1} {$index <= $count} {incr index} {
+    set name clkdelay_[string map {[ _ ] _ . _ \\ {}} [$inst getName]]_$index
+    set buffer [odb::dbInst_create $block $::delay_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+estimate_parasitics -placement
+set clock_means [dict create]
+foreach clock {core_clk cfg_clk port0_clk port1_clk port2_clk port3_clk port4_clk port5_clk port6_clk port7_clk} {
+  dict set clock_means $clock [mean_clock_arrival $clock SS]
+}
+set balanced 0
+foreach inst [port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  dict for {clock mean} $clock_means {
+    set figures [arrival_figures [get_pins [$inst getName]/CLK] $clock SS FF]
+    if {![regexp {SS_latest_ps (\S+)} $figures -> arrival]} continue
+    # Within 20 ps of the mean a register is left as the tree put it
+    set count [expr {$mean - $arrival > 20.0 ? max(1, round(($mean - $arrival) / $step)) : 0}]
+    if {$count >= 1} {
+      register_delay_chain $inst $count
+      incr balanced
+      utl::info FLW 849 [format "%s: %s at %.1f ps at SS, mean %.1f ps, %d delay buffers" \
+        [$inst getName] $clock $arrival $mean $count]
+    } elseif {$arrival - $mean > 0.05 * ([lindex [get_property [get_clocks $clock] period] 0])} {
+      utl::warn FLW 850 [format "%s: %s at %.1f ps at SS, %.1f ps after the mean" \
+        [$inst getName] $clock $arrival [expr {$arrival - $mean}]]
+    }
+  }
+}
+utl::info FLW 851 "$balanced port registers given delay buffers on their clock pins"
 detailed_placement
 
 # Repair keeps to the data path's cells
