@@ -68,19 +68,16 @@ set_input_delay {*}$outside -min 0 $cfg_inputs
 set_output_delay {*}$outside -max 4000 $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
-# Scan outputs. Nobody reads them outside test, but the chains' last flops still toggle them, so
-# they are held to a core period with 100 ps left for the outside, the least that the
-# specification allows an output.
-set outside [at_mean_arrival core_clk]
-set_output_delay {*}$outside -max 100 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# A partition chain that ends in its port domain reaches its scan output from another clock. Only
-# a tester reads scan_out, and only in shift, where it is timed on scan_clk against its 4.0 ns
-# budget, so the same budget bounds it here: 10 ns scan period less 4.0 ns outside. Partition 3's
-# chain end crosses the whole tile to the west edge and took 932 ps.
-set_max_delay -ignore_clock_latency 6000 -from [get_clocks port*_clk] -to [get_ports scan_out*]
-# Hold does not apply across that crossing either.
-set_false_path -hold -from [get_clocks port*_clk] -to [get_ports scan_out*]
+# Scan outputs. Only a tester reads them, and only in shift, where they are timed on scan_clk
+# against their 4.0 ns budget. Here the chains' last flops still toggle them, from whichever
+# domain and clock gate ends each chain, so each is bounded as an asynchronous output by the same
+# budget: the 10 ns scan period less 4.0 ns outside. Held to core_clk's mean arrival instead, a
+# top chain that ended on a gated register failed sign-off's skew at port registers (74.6 ps
+# from the mean against 47.05 ps, run tile_route_4), and partition 3's chain end, in its port
+# domain, crosses the whole tile to the west edge (932 ps).
+set_max_delay -ignore_clock_latency 6000 -to [get_ports scan_out*]
+# No register outside reads them in this mode, so no hold check applies.
+set_false_path -hold -to [get_ports scan_out*]
 
 # Clock crossings between cfg_clk and core_clk. The request and acknowledge pass two-flop
 # synchronizers, and the address, write data and read data are held until the synchronized

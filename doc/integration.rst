@@ -76,7 +76,8 @@ Each link's rx and tx ports are timed against their own port clock, with 783 ps 
 output delay outside the tile counted from the mean clock arrival at the tile's link registers.
 Each link pin meets one flop of the tile (``sms_link_stage``) on its port clock, so a flit spends
 one port cycle more in the tile in each direction than in the partition alone. The register and
-scan ports have 4.0 ns outside. The chip's timing of the link layer should take the
+scan ports have 4.0 ns outside. In func the scan outputs carry nothing that is read, so the tile
+bounds them as asynchronous outputs, at 6.0 ns from any register, with no hold requirement. The chip's timing of the link layer should take the
 tile's Liberty, which carries the tile's own insertion delay.
 
 

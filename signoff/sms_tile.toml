@@ -53,13 +53,6 @@ name = "cfg_rdata*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# Outside test the scan outputs carry nothing, but they toggle, so the functional mode holds them
-# to a core period with 100 ps left for the outside
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.1]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
