@@ -2,8 +2,9 @@
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff build-port build-tile signoff-port signoff-tile
+# The tile's build waits only for the partition's views, so the partition's sign-off run comes after it
 signoff:
-	scripts/run_checks.sh build-port signoff-port build-tile signoff-tile \
+	scripts/run_checks.sh build-port build-tile signoff-port signoff-tile \
 	  reports flat-timing scan-shift reset-unknowns check-wells-tile
 
 build-port: gds-port abstract-port final-picture-port
