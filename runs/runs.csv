@@ -30,3 +30,5 @@ tile_route_3,sms_tile,global_route,e96e22d,-231.3,-1562.7,0.3,0,,6525.8,,runs/ti
 tile_route_4,sms_tile,route,6f57b66,-380.0,-43360.5,-6.1,0,0,6525.8,53375,runs/tile_route_4.rst
 tile_route_4,sms_tile,signoff,dc7b45c,-380.0,-43360.5,-6.8,0,4,6525.8,53375,runs/tile_route_4.rst
 port_gds_rebuild,sms_port,signoff,286b3b3,16.0,0,3.8,0,0,5625.0,,runs/tile_route_4.rst
+tile_clock_8,sms_tile,cts,540140c,-76.9,-84.5,8.3,,,6608.1,,runs/tile_clock_8.rst
+release_3,sms_port,signoff,8a6967c,16.0,0,3.8,0,0,5625.0,,runs/release_3.rst
