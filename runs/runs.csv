@@ -32,3 +32,4 @@ tile_route_4,sms_tile,signoff,dc7b45c,-380.0,-43360.5,-6.8,0,4,6525.8,53375,runs
 port_gds_rebuild,sms_port,signoff,286b3b3,16.0,0,3.8,0,0,5625.0,,runs/tile_route_4.rst
 tile_clock_8,sms_tile,cts,540140c,-76.9,-84.5,8.3,,,6608.1,,runs/tile_clock_8.rst
 release_3,sms_port,signoff,8a6967c,16.0,0,3.8,0,0,5625.0,,runs/release_3.rst
+port_eco_1,sms_port,eco,8a6967c,16.0,0,6.5,0,,5625.0,,runs/port_eco_1.rst
