@@ -16,7 +16,7 @@ figure                                 margins 40 / 15 ps         margins 20 / 8
 timing before, func SS / FF            +16.0 / +6.5 ps            +16.0 / +6.5 ps
 cells added by repair                  2,760 (2,758 hold)         6 (hold)
 nets changed and routed globally       5,521, overflow 0          14, overflow 0
-router rounds stopped by DRT-1231      3, then the run stopped     4, then the loop's limit
+router rounds stopped by DRT-1231      3, then the run stopped    4, then the loop's limit
 violations after the first pass        7,356 (round 4)            1,213 and 1,147 (round 4)
 peak memory                            12.9 GB                    12.9 GB
 =====================================  =========================  =========================
