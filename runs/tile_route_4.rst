@@ -165,8 +165,13 @@ and drc were rerun alone on the GDS with the pins drawn: lvs still missed the sa
 shapes, which led to the via cause above. On the GDS with renamed vias
 (``signoff run --only lvs,drc``) lvs passes gds/wires, gds/cells, devices, ports, shorts and
 opens (0 of 63,815 nets open), and fails only wells, which stands as the 'tool:' row above.
-The drc part of that rerun was still going when this record was written, so the drc gds/wires
-row stays in ``signoff/pending``.
+The drc part of that rerun did not finish. In the next session drc and lvs were run alone on the
+same GDS (signoff 1.6d). drc, in 3,094 s on 432 of the 2,160 windows, passed gds/wires (its
+pending row is removed), kept the four M7.W.2 markers, and found 294 markers of M4.S.2
+(``Min. horizontal spacing between M4 : 40nm``, the first at 205.84, 184.43 um in the bank row),
+which the whole run before the SRAM pins were drawn and the vias renamed did not have; they stand
+in ``signoff/pending`` until their shapes are read. lvs, in 598 s, passed 6 of 7 items and failed
+only wells, the 'tool:' row.
 
 Flat timing
 -----------

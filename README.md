@@ -38,7 +38,7 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_4 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 21 iterations | check-floorplan-port, tile_route_4 |
-| global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route | port_clock_1, tile_route_2 |
+| global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route; with the transition limit's buffers and timing-driven placement alone, 2,085 regions left after 20 rounds (stopped) | port_clock_1, tile_route_2, tile_route_5 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
 | mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
 | coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
@@ -48,7 +48,8 @@ typical-only views.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
-figures twice (runs release_1 and release_2). What passes on every landing is the CI set below:
+figures three times (runs release_1, release_2 and release_3, the last by `make signoff` on a
+clean clone). What passes on every landing is the CI set below:
 the locked limits, the design description, all eleven bench runs on the RTL, mutants and coverage,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
@@ -79,15 +80,27 @@ routing track, and resistance-aware layer assignment (run tile_route_2).
 
 Open, with the run that measured it: setup misses by 380.0 ps at SS on the write- and read-data
 wires across the strip (-469.9 ps flat across the hierarchy), which carry too few repeaters;
-1,008 pins exceed sign-off's 320 ps transition limit, which the tile's SDCs did not state (they
-do now, commit dcb3949, together with resistance-aware layers in the incremental global routes,
-and a rebuild of the tile from its floorplan with both was started); clock slew at the banks' leaves;
-static IR drop of 6.15% at the queue RAM; four over-wide M7 straps at the east end; the
-partitions' core_clk pins at 350.8 to 362.6 ps against 310 ps and 266.6 ps of core_clk spread
-across the hierarchy; in shift, hold misses of up to 83.1 ps inside the partitions flat, where the
-partition's shift SDC assumes no skew between its two clock pins (all tile_route_4). The routed
-partition fills 59.2% of its core against the 52% that sized it. Four mutants survive the bench;
-the reasons are in [doc/verification.rst](doc/verification.rst).
+1,008 pins over sign-off's 320 ps transition limit and 13 unbuffered input ports; clock slew at
+the memories' leaves; static IR drop of 6.15% at the queue RAM; four over-wide M7 straps at the
+east end; 294 markers of the M4 spacing rule in the bank row, which appeared with the SRAMs drawn
+from their LEF pins and are not yet read; the partitions' core_clk pins at 350.8 to 362.6 ps
+against 310 ps and 266.6 ps of core_clk spread across the hierarchy; in shift, hold misses of up
+to 83.1 ps inside the partitions flat, where the partition's shift SDC assumes no skew between
+its two clock pins (all tile_route_4).
+
+The flow now holds the transition limit from placement on, buffers every input port, gives each
+memory clock pin a buffer of its own, feeds the memories through 0.216 um M5 straps and M6 straps
+10 um apart, draws the M7 straps unsnapped, and bounds the scan outputs as asynchronous outputs
+in func (run tile_clock_8). The transition limit's buffers crowded the strip until the global
+route could not clear its overflow (2,085 regions after 20 rounds, run tile_route_5), so the
+tile now places routability-driven, which brings a global route of the placement back to 1,622
+of overflow with setup at -38.0 ps after the trees (run tile_place_6, estimates). None of these
+has been routed yet. Repair after the detailed route is not available: with DRT-1231 recovery
+the router did not converge on the partition (run port_eco_1), so timing must be met at global
+route. Balancing the partitions' two clock pins in shift needs global-route parasitics, since
+placement estimates put them within 45 ps where the routed tile had them 90 ps apart (run
+tile_clock_8). The routed partition fills 59.2% of its core against the 52% that sized it. Four
+mutants survive the bench; the reasons are in [doc/verification.rst](doc/verification.rst).
 
 ## RTL freeze
 
