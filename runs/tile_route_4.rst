@@ -169,8 +169,11 @@ The drc part of that rerun did not finish. In the next session drc and lvs were 
 same GDS (signoff 1.6d). drc, in 3,094 s on 432 of the 2,160 windows, passed gds/wires (its
 pending row is removed), kept the four M7.W.2 markers, and found 294 markers of M4.S.2
 (``Min. horizontal spacing between M4 : 40nm``, the first at 205.84, 184.43 um in the bank row),
-which the whole run before the SRAM pins were drawn and the vias renamed did not have; they stand
-in ``signoff/pending`` until their shapes are read. lvs, in 598 s, passed 6 of 7 items and failed
+which the whole run before the SRAM pins were drawn and the vias renamed did not have. The
+markers read lie 24 to 48 nm inside a memory's west edge (bank 6 at x = 205.792 um, markers at
+205.816 and 205.840 um), between the kit LEF's pin shapes at x = 0 to 0.024 um and its supply
+stripes from 0.048 um, so the kit's abstract drawn as metal breaks the rule. They stand in
+``signoff/pending``. lvs, in 598 s, passed 6 of 7 items and failed
 only wells, the 'tool:' row.
 
 Flat timing

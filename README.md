@@ -82,8 +82,9 @@ Open, with the run that measured it: setup misses by 380.0 ps at SS on the write
 wires across the strip (-469.9 ps flat across the hierarchy), which carry too few repeaters;
 1,008 pins over sign-off's 320 ps transition limit and 13 unbuffered input ports; clock slew at
 the memories' leaves; static IR drop of 6.15% at the queue RAM; four over-wide M7 straps at the
-east end; 294 markers of the M4 spacing rule in the bank row, which appeared with the SRAMs drawn
-from their LEF pins and are not yet read; the partitions' core_clk pins at 350.8 to 362.6 ps
+east end; 294 markers of the M4 spacing rule, between the kit's own pin shapes 24 nm apart at each
+memory's west edge, which the GDS has drawn as metal since the SRAMs were drawn from their LEF
+pins; the partitions' core_clk pins at 350.8 to 362.6 ps
 against 310 ps and 266.6 ps of core_clk spread across the hierarchy; in shift, hold misses of up
 to 83.1 ps inside the partitions flat, where the partition's shift SDC assumes no skew between
 its two clock pins (all tile_route_4).
