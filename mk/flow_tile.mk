@@ -72,6 +72,10 @@ $(TILE_BUILD)/pdn.odb: $(TILE_BUILD)/pdn.inputs
 	@grep -E '^supplies:' $(TILE_BUILD)/pdn.log
 
 # Global placement of the top's logic, electrical repair and legalization
+# The placement is timing- and routability-driven: with the 320 ps transition limit the repair adds
+# about 26,000 buffers to the strip, and the timing-driven placement alone left 13,867 of overflow
+# after five rip-up rounds of a global route at placement, where the routability-driven one left
+# 1,622, for setup -38.0 ps against -76.9 ps after the trees (runs tile_place_6 and tile_clock_8).
 $(TILE_BUILD)/place.inputs: $(TILE_BUILD)/pdn.odb tile-force
 	$(call tile_hash_inputs,$(TILE_BUILD)/pdn.odb flow/$(TILE)/place.tcl constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
 

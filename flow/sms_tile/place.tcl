@@ -17,10 +17,6 @@ set core_mux [[lindex [[[[ord::get_db_block] findBTerm core_clk] getNet] getITer
 set scan_clock_nets [get_nets [list scan_clk [[[$core_mux findITerm B] getNet] getName]]]
 set_dont_touch $scan_clock_nets
 
-# Routability-driven as well: with the 320 ps transition limit the repair adds about 26,000 buffers
-# to the strip, and the timing-driven placement alone left 13,867 of overflow after five rip-up
-# rounds of a global route at placement, where the routability-driven one left 1,622, for setup
-# -38.0 ps against -76.9 ps after the trees (runs tile_place_6 and tile_clock_8)
 global_placement -density $place_density -timing_driven -routability_driven
 
 # The top's two chains follow the placement. The timing-driven placer may have put a buffer
