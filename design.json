@@ -158,7 +158,8 @@
       "+test=reset_port",
       "+test=reset_cfg",
       "+test=reset_all",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/interface.rst",

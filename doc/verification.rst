@@ -52,6 +52,12 @@ Runs
        and a 15-flit cut on every port: the late core reset is timed from the transmitted flit
        count, moved after each try by what it missed, and the run fails when a port never sees
        the 15-flit fragment
+   * - test=scan_capture
+     - scan_mode = 1 with scan_en = 0 and core_clk, cfg_clk and the link clocks held low: a route
+       write and reads of ID, the route entry and FREE_CELLS, driven on scan_clk, each
+       acknowledged within 20 scan_clk cycles; the reads repeated with core_clk running must
+       return the same data after the same number of scan_clk cycles, and the entry reads back
+       in functional mode
 
 The internal timing rules are assertions in the RTL, because the bench does not reach inside the
 design: write grant to bank write at two edges, read grant to the partition's ``rd_valid`` pin at
@@ -66,8 +72,10 @@ Coverage and mutants
 
 In the signoff run of commit d4a281c the bench covered 100% of the RTL's lines and 99.6% of its
 branches, and again after the tile's link flops came in (``make signoff-function`` on 24
-December, 100% and 99.6%). The branch not reached is the scan arm of ``sms_clock_mux``, which only scan mode
-selects.
+December, 100% and 99.6%). The branch not reached then was the scan arm of ``sms_clock_mux``,
+which only scan mode selects. With scan_capture added, the same checks (``signoff run
+signoff/sms_tile.toml --only lock,design,bench,mutants,coverage`` on 25 December, commit c528002
+with the new run) reached 628 of 628 lines and 257 of 257 branches.
 
 The tile's link flops (``sms_link_stage``) put one more flit in flight between a partition and
 the tile's pins, and reset_sweep's late core reset, timed then from a fixed count of 13
@@ -78,8 +86,21 @@ since only a 15-flit fragment tells it apart. With the count moved until each po
 when a cut was seen), and the corrected bench caught the mutant and passed (cuts after 15 flits:
 8).
 
-Of 50 mutants drawn over the RTL, 45 were caught, one hung (which counts as caught) and four
-survive. The RTL was read for each survivor, and no short test that an output can show was found:
+A mutant that holds the core clock mux's select at 0 keeps the core domain on core_clk in scan
+mode. No run left functional mode, so it survived. The specification has scan_mode = 1 select
+scan_clk for every clock, and with scan_en = 0 every scan flop takes its functional input, so the
+register port must work on scan_clk alone. scan_capture holds the functional clocks low and drives
+the register port on scan_clk. In the RTL every read is acknowledged after 11 scan_clk cycles
+and released after 7, with core_clk held or running. On a copy of the RTL outside the repository
+with that select tied to 0, the run failed with 9 errors: no cfg_ack within 20 cycles for any
+access while core_clk was held, then acknowledges after 4 cycles and the written entry reading 0
+once core_clk ran. The signoff run named above drew the mutant (number 100) and caught it with the
+same errors.
+
+In that run, 46 of the 50 mutants drawn over the RTL were caught, one hung (which counts as
+caught) and three survive. The draw over all modules caught 27 of 30 and the draw in control
+logic 20 of 20. The RTL was read for each survivor, and no short test that an output can show
+was found:
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +119,6 @@ survive. The RTL was read for each survivor, and no short test that an output ca
      - the slice reloads on every edge, but the only reader of ``rd_data`` is the egress buffer
        named by ``rd_valid``, which captures at e4 the value loaded at e3 in both designs, so only
        power changes
-   * - core clock mux select stuck at 0
-     - changes only scan mode, where the RTL's chains are not yet stitched; only a shift test of
-       the stitched netlist (chains 16 and 17) can show it
 
 These paragraphs rest on reading the RTL; signoff did not try the survivors for differences that
 no output uses, because the design is too large for that analysis.
@@ -112,6 +130,14 @@ To keep Verilator fast, the eight port clocks run in three groups (nominal: port
 +100 ppm: 1, 4 and 7; -100 ppm: 2 and 5), and ports within a group share one phase. Ports of one
 group are therefore not asynchronous to each other in simulation. The link clocks are also
 stopped during idle register reads, which the specification treats as a link with no traffic.
+
+scan_capture carries only register accesses in scan mode, no cells, so a link clock mux that
+stays on its port clock in scan mode would pass it. The specification gives no
+register port timing for scan mode, so the run checks the 11 cycles against the same access with
+core_clk running and against the 20-cycle bound, not against a stated figure. On netlists it
+passed in signoff's gatesim check (24 of 24 items, the twelve runs on the synthesized tile and on
+the routed netlist of run tile_route_4, 25 December). The bench now has twelve runs, the most that
+signoff takes.
 
 The bench runs with zero delay, so a synchronizer never goes metastable. The stale FIFO read in
 the cycle before the far end's reset (design review finding 17) can't occur on the ingress side

@@ -35,6 +35,8 @@ module sms_tile_tb;
   // values in gate-level runs
   bit outputs_valid = 1'b0;
   bit port_clock_stopped [NUM_PORTS];
+  bit core_clock_stopped;
+  bit cfg_clock_stopped;
 
   // Tile pins
   logic core_clk;
@@ -174,6 +176,11 @@ module sms_tile_tb;
       edge_count++;
       #(start + edge_count * core_period_ns / 2.0 - $realtime);
       core_clk = ~core_clk;
+      if (!core_clk && core_clock_stopped) begin
+        wait (!core_clock_stopped);
+        start = $realtime;
+        edge_count = 0;
+      end
     end
   end
 
@@ -209,6 +216,11 @@ module sms_tile_tb;
       edge_count++;
       #(start + edge_count * CFG_PERIOD_NS / 2.0 - $realtime);
       cfg_clk = ~cfg_clk;
+      if (!cfg_clk && cfg_clock_stopped) begin
+        wait (!cfg_clock_stopped);
+        start = $realtime;
+        edge_count = 0;
+      end
     end
   end
 
@@ -1665,6 +1677,145 @@ module sms_tile_tb;
     end
   endtask
 
+  // Scan capture
+  // With scan_mode = 1 every clock of the tile is scan_clk, so the host drives the register port
+  // at the falling edge of scan_clk. scan_en stays 0 and every flop takes its functional input.
+  localparam int SCAN_ACK_EDGES = 20;
+
+  task automatic hold_core_clock(bit hold);
+    core_clock_stopped = hold;
+    #(2.0 * core_period_ns);
+  endtask
+
+  task automatic hold_cfg_clock(bit hold);
+    cfg_clock_stopped = hold;
+    #(2.0 * CFG_PERIOD_NS);
+  endtask
+
+  // The mode changes while scan_clk and every functional clock are low, so no clock mux makes
+  // an edge
+  task automatic set_scan_mode(bit mode);
+    @(negedge scan_clk);
+    #(1.0);
+    scan_mode = mode;
+    #(1.0);
+  endtask
+
+  task automatic scan_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output int rise_edges, output int fall_edges,
+                             output bit done);
+    int edges;
+    done = 1'b0;
+    read_data = 32'h0;
+    rise_edges = 0;
+    fall_edges = 0;
+    @(negedge scan_clk);
+    cfg_req = 1'b1;
+    cfg_write = write;
+    cfg_addr = address;
+    cfg_wdata = data;
+
+    edges = 0;
+    do begin
+      @(negedge scan_clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < SCAN_ACK_EDGES);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("scan mode: no cfg_ack for address %h within %0d scan_clk cycles", address, SCAN_ACK_EDGES));
+      cfg_req = 1'b0;
+      return;
+    end
+    rise_edges = edges;
+    read_data = cfg_rdata;
+    if (write && cfg_rdata !== 32'h0) fail($sformatf("scan mode: cfg_rdata %h after a write to %h", cfg_rdata, address));
+    cfg_req = 1'b0;
+
+    edges = 0;
+    do begin
+      @(negedge scan_clk);
+      edges++;
+    end while (cfg_ack !== 1'b0 && edges < SCAN_ACK_EDGES);
+    if (cfg_ack !== 1'b0) begin
+      fail($sformatf("scan mode: cfg_ack stays high after the request for %h fell", address));
+      return;
+    end
+    fall_edges = edges;
+    if (cfg_rdata !== read_data) begin
+      fail($sformatf("scan mode: cfg_rdata changed from %h to %h before the next access", read_data, cfg_rdata));
+    end
+    done = 1'b1;
+    cfg_accesses++;
+  endtask
+
+  // The core domain must run on scan_clk alone in scan mode. A route entry is written and three
+  // registers read with core_clk, cfg_clk and the link clocks held low, and the reads are repeated
+  // with core_clk running, which must change neither their data nor their handshake timing.
+  task automatic test_scan_capture();
+    localparam int PORT = 5;
+    localparam int INDEX = 12;
+    localparam logic [3:0] ROUTE = 4'hB;
+    logic [15:0] address [3];
+    logic [31:0] expected [3];
+    string names [3];
+    int rise [2][3];
+    int fall [2][3];
+    int write_rise;
+    int write_fall;
+    logic [31:0] value;
+    realtime request_time;
+    bit done;
+
+    // Element by element, because Verilator 5.046 keeps only the first function call of an
+    // unpacked array pattern and leaves the other elements 0
+    address[0] = tile_address(int'(REG_ID));
+    expected[0] = TILE_ID;
+    names[0] = "ID";
+    address[1] = port_address(PORT, INDEX);
+    expected[1] = {28'h0, ROUTE};
+    names[1] = "ROUTE";
+    address[2] = tile_address(int'(REG_FREE_CELLS));
+    expected[2] = 32'(NUM_CELLS);
+    names[2] = "FREE_CELLS";
+
+    park_links();
+    hold_core_clock(1'b1);
+    hold_cfg_clock(1'b1);
+    set_scan_mode(1'b1);
+
+    request_time = $realtime;
+    scan_access(1'b1, address[1], {28'h0, ROUTE}, value, write_rise, write_fall, done);
+    if (done) model.route_written(PORT, INDEX, ROUTE, request_time, $realtime);
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) hold_core_clock(1'b0);
+      foreach (address[k]) begin
+        scan_access(1'b0, address[k], 32'h0, value, rise[phase][k], fall[phase][k], done);
+        if (done && value !== expected[k]) begin
+          fail($sformatf("scan mode: %s at %h reads %h, expected %h (core_clk %s)", names[k], address[k], value,
+                         expected[k], phase == 0 ? "held" : "running"));
+        end
+      end
+    end
+
+    foreach (address[k]) begin
+      if (rise[0][k] > 0) begin
+        $display("scan mode: %s read acknowledged after %0d scan_clk cycles, released after %0d", names[k],
+                 rise[0][k], fall[0][k]);
+      end
+      if (rise[1][k] != rise[0][k] || fall[1][k] != fall[0][k]) begin
+        fail($sformatf("scan mode: %s read took %0d and %0d scan_clk cycles with core_clk running, %0d and %0d with it held",
+                       names[k], rise[1][k], fall[1][k], rise[0][k], fall[0][k]));
+      end
+    end
+
+    // Back to functional mode, where the entry written on scan_clk must read back
+    hold_core_clock(1'b1);
+    set_scan_mode(1'b0);
+    hold_core_clock(1'b0);
+    hold_cfg_clock(1'b0);
+    reg_check(address[1], {28'h0, ROUTE}, "ROUTE written in scan mode");
+  endtask
+
   // Main
   initial begin : main
     real period;
@@ -1715,6 +1866,8 @@ module sms_tile_tb;
       rx_last[p] = 1'b0;
       rx_data[p] = 64'h0;
     end
+    core_clock_stopped = 1'b0;
+    cfg_clock_stopped = 1'b0;
     core_phase_ns = 0.05;
     cfg_phase_ns = 0.71;
     if (test_name != "workload") begin
@@ -1755,6 +1908,7 @@ module sms_tile_tb;
       "reset_cfg": test_reset_cfg();
       "reset_all": test_reset_all();
       "reset_sweep": test_reset_sweep();
+      "scan_capture": test_scan_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -40,8 +40,8 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 21 iterations | check-floorplan-port, tile_route_4 |
 | global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route; with the transition limit's buffers and timing-driven placement alone, 2,085 regions left after 20 rounds (stopped) | port_clock_1, tile_route_2, tile_route_5 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
-| mutants | 26 of 30 and 14 of 20 | caught 46 of 50 draws | same bench | signoff-function in CI |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | same bench | signoff-function in CI |
+| mutants | 26 of 30 and 14 of 20 | caught 47 of 50 draws (27 of 30, 20 of 20) | same bench | signoff-function, 25 December |
+| coverage | 90% lines and branches | 100% lines and branches | same bench | signoff-function, 25 December |
 
 Figures marked as estimates rest on placement parasitics, the partition's abstract and the SRAMs'
 typical-only views.
@@ -50,7 +50,7 @@ The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PA
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
 figures three times (runs release_1, release_2 and release_3, the last by `make signoff` on a
 clean clone). What passes on every landing is the CI set below:
-the locked limits, the design description, all eleven bench runs on the RTL, mutants and coverage,
+the locked limits, the design description, all twelve bench runs on the RTL, mutants and coverage,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
 
