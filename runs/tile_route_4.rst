@@ -176,6 +176,15 @@ stripes from 0.048 um, so the kit's abstract drawn as metal breaks the rule. The
 ``signoff/pending``. lvs, in 598 s, passed 6 of 7 items and failed
 only wells, the 'tool:' row.
 
+Pin datatype recheck. A copy of ``flow/common/finish.py`` that drew the memories' pin shapes on
+the pin datatype alone (40/251, no 40/0) streamed the same DEF again, outside the repository, and
+drc and lvs ran alone on that GDS. lvs gave the same 6 of 7 (576 s), so sign-off traces the
+memories' pins on that datatype too. drc (3,116 s, the same 432 windows) gave the same 294 M4.S.2
+markers and the same four of M7.W.2. Sign-off's window of bank 6 holds the pin (205.792 to
+205.816 um) and the stripe (from 205.840 um) as M4, and the tile's own wire into the pin ends at
+its centre (205.804 um), 36 nm from the stripe, so any access to those pins lies in the gap. The
+finish script was left as it is.
+
 Flat timing
 -----------
 
