@@ -36,3 +36,4 @@ port_eco_1,sms_port,eco,8a6967c,16.0,0,6.5,0,,5625.0,,runs/port_eco_1.rst
 tile_route_5,sms_tile,global_route,540140c,,,,2085,,,,runs/tile_route_5.rst
 tile_place_6,sms_tile,cts,b872b94,-38.0,-152.9,7.6,1622,,6752.3,50372,runs/tile_place_6.rst
 tile_clock_9,sms_tile,cts,c528002,-37.8,-147.2,7.6,,,,,runs/tile_clock_9.rst
+port_skew_1,sms_port,sta,8a6967c,,,3.8,,,,,runs/port_skew_1.rst
