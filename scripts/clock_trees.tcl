@@ -342,10 +342,21 @@ if {[catch {
   set ::clock_tree_built 1
   read_checked $sdc [list read_sdc $sdc]
 
-  if {[regexp -line {^\s*set_max_transition} $sdc_text]} {
-    finish "$sdc sets a max transition, which this report does not apply: extend it before relying on it"
+  # Only a design-wide limit is applied; any other form stops the report
+  set slew_limit ""
+  foreach line [split $sdc_text \n] {
+    if {![regexp {^\s*set_max_transition\s} $line]} {
+      continue
+    }
+    if {![regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]\s*(#.*)?$} $line -> slew_limit]} {
+      finish "$sdc: '[string trim $line]' is not a design-wide max transition, which this report does not apply"
+    }
   }
-  say "slew: $sdc sets no max transition, so clock slew is reported without a limit"
+  if {$slew_limit eq ""} {
+    say "slew: $sdc sets no max transition, so clock slew is reported without a limit"
+  } else {
+    say "slew: every pin of the trees is held to the SDC's max transition of $slew_limit ps"
+  }
 
   # Sinks. A sink that no buffer or inverter drives means that the tree was never built.
   set traced {}
@@ -505,7 +516,7 @@ if {[catch {
           set worst_pin [get_full_name $pin]
         }
       }
-      row $name worst_slew $corner $worst "" $worst_pin
+      row $name worst_slew $corner $worst $slew_limit $worst_pin
     }
   }
   close $slew_stream
