@@ -37,3 +37,5 @@ tile_route_5,sms_tile,global_route,540140c,,,,2085,,,,runs/tile_route_5.rst
 tile_place_6,sms_tile,cts,b872b94,-38.0,-152.9,7.6,1622,,6752.3,50372,runs/tile_place_6.rst
 tile_clock_9,sms_tile,cts,c528002,-37.8,-147.2,7.6,,,,,runs/tile_clock_9.rst
 port_skew_1,sms_port,sta,8a6967c,,,3.8,,,,,runs/port_skew_1.rst
+tile_route_6,sms_tile,route,c528002,-164.7,-46031.8,2.1,0,0,6877.8,57904,runs/tile_route_6.rst
+release_4,sms_port,signoff,c528002,16.0,0,3.8,0,0,5625.0,,runs/release_4.rst

@@ -8,7 +8,7 @@ sixteen 256x64 banks, keeps one pointer queue per output in a 64x64 two-port reg
 reads one cell every two core cycles into a register that every partition sees. At full load the
 tile carries 425 Gb/s.
 
-![Routed tile: eight partitions in two rows, the 16 banks and the queue RAM in the 200 um strip between them (run tile_route_4)](runs/tile_route_4.png)
+![Routed tile: eight partitions in two rows, the 16 banks and the queue RAM in the 200 um strip between them (run tile_route_6)](runs/tile_route_6.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, protocols,
 resets) and [doc/plan.rst](doc/plan.rst) (floorplan, clocking, pipeline, budgets, protocol
@@ -34,11 +34,11 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 | core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | flat 570.8 ps to the latest flop; partition pins 350.8 to 362.6 ps, 192.6 to 193.4 ps inside (func, SS); in shift 963.9 ps | port_route_2, tile_route_4 |
 | core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 26.0 ps inside each partition; 266.6 ps across the hierarchy (func, SS) | port_route_2, tile_route_4 |
 | port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | 113.3 to 116.2 ps inside the partitions; skew 60.4 to 61.2 ps in func, 87.6 to 112.2 ps in shift (SS) | port_route_2, tile_route_4 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.55% (func 6.00%, shift 0.55%) | port_route_2, tile_route_4 |
-| SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_4 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.72% (func 5.97%, shift 0.75%) | port_route_2, tile_route_6 |
+| SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_6 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
-| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 21 iterations | check-floorplan-port, tile_route_4 |
-| global-route overflow | 0 | 0 | 0 after the first route (19 iterations, 2 h 46 min) and after every incremental route; with the transition limit's buffers and timing-driven placement alone, 2,085 regions left after 20 rounds (stopped) | port_clock_1, tile_route_2, tile_route_5 |
+| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 11 iterations | check-floorplan-port, tile_route_6 |
+| global-route overflow | 0 | 0 | 0 after the first route (19 rounds, 2 h 26 min) and after every incremental route, with the transition limit's buffers and routability-driven placement; timing-driven placement alone left 2,085 regions after 20 rounds (stopped) | port_clock_1, tile_route_6, tile_route_5 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
 | mutants | 26 of 30 and 14 of 20 | caught 47 of 50 draws (27 of 30, 20 of 20) | same bench | signoff-function, 25 December |
 | coverage | 90% lines and branches | 100% lines and branches | same bench | signoff-function, 25 December |
