@@ -110,3 +110,27 @@ At the clock stage (placement parasitics) 2,094 of the 2,129 top registers that 
 later were bank and read-register flops, most of them behind clock gates, and 1,324 of the 1,446
 earlier ones were the rest of the top, so the spread comes from the gated branches, which the tree
 builder does not balance against the free ones.
+
+Flat timing
+-----------
+
+``make flat-timing`` read both levels' final netlists and SPEF in OpenSTA, each mode at SS and FF
+(7 to 9.5 minutes a session):
+
+================  ==========================================  ==========================================
+mode, corner      setup                                       hold
+================  ==========================================  ==========================================
+func SS           -181.8 ps, 4,237 endpoints                  +13.6 ps
+func FF           +145.8 ps                                   +2.1 ps
+shift SS          +42.7 ps                                    -34.6 ps, 368 endpoints
+shift FF          +424.9 ps                                   -84.3 ps, 709 endpoints
+================  ==========================================  ==========================================
+
+The worst func paths cross the partition boundary both ways: from a partition's ingress buffer
+into a bank's write word (``u_port4/u_ingress.g_output_word[15].stored_reg[56]`` to
+``g_bank[15].u_bank.write_word_reg[56]``, -179.4 ps) and from the read register into a partition's
+egress buffer (-181.8 ps). The shift hold misses lie inside the partitions, on the ingress data
+register and the pointer synchronizers' first stages (``u_port4/u_ingress.flit_data_reg[4]/D`` at
+-83.3 ps), the endpoints that run port_skew_1 found with core_clk late at the partition's pin. In
+tile_route_4 the same figures were -469.9 ps (func SS setup), -6.1 ps (func FF hold) and -83.1 ps
+(shift FF hold).

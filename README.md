@@ -25,15 +25,15 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -380.0 ps routed and extracted (942 of 19,678 endpoints, TNS -43,360.5 ps); flat across the hierarchy -469.9 ps (6,229 endpoints) | port_route_2, tile_route_4 |
-| hold at FF | slack >= 0 | +3.8 ps signed off | -6.1 ps func (4 scan endpoints), shift -6.8 ps at SS (6 endpoints); flat in shift -83.1 ps inside the partitions (975 endpoints) | port_route_2, tile_route_4 |
+| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -164.7 ps routed and extracted in the flow (TNS -46,031.8 ps); flat across the hierarchy -181.8 ps (4,237 endpoints); sign-off's own figure not yet read (first routed tile: -380.0 ps) | port_route_2, tile_route_6, tile_route_4 |
+| hold at FF | slack >= 0 | +3.8 ps signed off | +2.1 ps func in the flow, +2.1 ps flat; flat in shift -84.3 ps inside the partitions (709 endpoints), -34.6 ps at SS (368) | port_route_2, tile_route_6 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
 | outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 59.2% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_2, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | flat 570.8 ps to the latest flop; partition pins 350.8 to 362.6 ps, 192.6 to 193.4 ps inside (func, SS); in shift 963.9 ps | port_route_2, tile_route_4 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 26.0 ps inside each partition; 266.6 ps across the hierarchy (func, SS) | port_route_2, tile_route_4 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | 113.3 to 116.2 ps inside the partitions; skew 60.4 to 61.2 ps in func, 87.6 to 112.2 ps in shift (SS) | port_route_2, tile_route_4 |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | flat 557.7 ps to the latest flop; partition pins 346.2 to 367.5 ps, 192.4 to 194.2 ps inside (func, SS); in shift 931.3 ps | port_route_2, tile_route_6 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 26.0 ps inside each partition; 282.3 ps across the hierarchy (func, SS) | port_route_2, tile_route_6 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | 114.7 to 119.4 ps inside the partitions; skew 32.6 to 67.3 ps in func, 82.8 to 105.3 ps in shift (SS) | port_route_2, tile_route_6 |
 | hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.72% (func 5.97%, shift 0.75%) | port_route_2, tile_route_6 |
 | SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_6 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
@@ -54,21 +54,24 @@ the locked limits, the design description, all twelve bench runs on the RTL, mut
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
 
-The tile is routed but not signed off (run tile_route_4, record `runs/tile_route_4.rst`). Its
-detailed route ended with no violation after 21 iterations (1 h 47 min on 12 threads), and its
-GDS holds the routed partition eight times. The whole sign-off run in both modes passed 22 checks,
-among them bench, gatesim, equiv, rtl, routing, power (151.9 mW) and levels, and failed slack,
-electrical, clocks, ir, drc, lvs and crossings; each failing item stands in `signoff/pending` with
-its figure. Two of those failures were faults of the project's own files and are fixed: the
-GDS let the partition's vias replace the tile's vias of the same name (on the corrected GDS
-lvs passes all but the wells item below), and the resets into the partitions had no listed crossing scheme (the
-crossings check now passes). A third is sign-off's own: its lvs
+The tile is routed but not signed off. It was rebuilt with every fix of its first sign-off run by
+`make signoff` on a clean clone of commit c528002 (runs release_4 and tile_route_6, records under
+`runs/`): placed routability-driven, global route at zero overflow after 19 rounds, detailed
+route clean after 11 rounds (1 h 15 min on 12 threads), and a GDS that holds the routed partition
+eight times. In the same run the partition passed its sign-off again. The tile's whole sign-off
+run on this database was still running when these figures were written, so the tile's rows above
+that name tile_route_6 come from the flow's own extracted timing and the own reports, and the
+sign-off items in `signoff/pending` still carry the figures of the first routed tile (run
+tile_route_4).
+
+The first routed tile's whole sign-off run (tile_route_4) passed 22 checks, among them bench,
+gatesim, equiv, rtl, routing, power (151.9 mW) and levels. Two of its failures were faults of the
+project's files and are fixed (the partition's vias replacing the tile's in the GDS, and the
+resets into the partitions without a listed crossing scheme). A third is sign-off's own: its lvs
 `wells` item counts only the tile's own tap cells and so lists the partitions' 1,024 row wells,
 whose taps lie in the partition's GDS. That item stays open as a `tool:` row, and
 `make check-wells-tile` (`scripts/check_wells.py`, with bad cases in CI) stands in for it: every
-n-well piece of the tile's GDS, the partitions' included, touches a tap. The scan shift through all
-18 chains and the four-state reset simulation (17 of 17) pass on the tile's final netlist, and the
-own area report passes.
+n-well piece of the tile's GDS, the partitions' included, touches a tap.
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
@@ -76,37 +79,37 @@ behind the clock mux and the partition's tree. In shift the functional inputs ar
 asynchronous inputs, since no register stores them with scan_en at 1. The tile's global route
 needs M7 free over the partitions, the clock nets on the default rule, the nets that had no
 L-shaped route past a partition mended (run tile_route_1), every partition and top pin on its
-routing track, and resistance-aware layer assignment (run tile_route_2).
+routing track, resistance-aware layer assignment (run tile_route_2) and, with the transition
+limit's buffers, routability-driven placement (runs tile_route_5 and tile_place_6).
 
-Open, with the run that measured it: setup misses by 380.0 ps at SS on the write- and read-data
-wires across the strip (-469.9 ps flat across the hierarchy), which carry too few repeaters;
-1,008 pins over sign-off's 320 ps transition limit and 13 unbuffered input ports; clock slew at
-the memories' leaves; static IR drop of 6.15% at the queue RAM; four over-wide M7 straps at the
-east end; 294 markers of the M4 spacing rule, between the kit's own pin shapes 24 nm apart at each
-memory's west edge, which the GDS has drawn as metal since the SRAMs were drawn from their LEF
-pins; the partitions' core_clk pins at 350.8 to 362.6 ps
-against 310 ps and 266.6 ps of core_clk spread across the hierarchy; in shift, hold misses of up
-to 83.1 ps inside the partitions flat, where the partition's shift SDC assumes no skew between
-its two clock pins (all tile_route_4).
+Open, with the run that measured it:
 
-The flow now holds the transition limit from placement on, buffers every input port, gives each
-memory clock pin a buffer of its own, feeds the memories through 0.216 um M5 straps and M6 straps
-10 um apart, draws the M7 straps unsnapped, and bounds the scan outputs as asynchronous outputs
-in func (run tile_clock_8). The transition limit's buffers crowded the strip until the global
-route could not clear its overflow (2,085 regions after 20 rounds, run tile_route_5), so the
-tile now places routability-driven, which brings a global route of the placement back to 1,622
-of overflow with setup at -38.0 ps after the trees (run tile_place_6, estimates). None of these
-has been routed yet. Repair after the detailed route is not available: with DRT-1231 recovery
-the router did not converge on the partition (run port_eco_1), so timing must be met at global
-route. Balancing the partitions' two clock pins in shift needs global-route parasitics, since
-placement estimates put them within 45 ps where the routed tile had them 90 ps apart (run
-tile_clock_8). The routed partition fills 59.2% of its core against the 52% that sized it. Four
-mutants survive the bench; the reasons are in [doc/verification.rst](doc/verification.rst).
+- Setup misses by 164.7 ps at SS on the write-data wires into the banks and the read-data wires
+  into the partitions (flow's extracted timing; -181.8 ps flat across the hierarchy, 4,237
+  endpoints). The global route had these paths within 12.1 ps, and repair after the detailed
+  route is not available (run port_eco_1), so the next step is a setup margin on these nets at
+  the global route's repair (run tile_route_6).
+- The partitions' core_clk pins at 346.2 to 367.5 ps against 310 ps. Three tree designs have
+  missed it; the root at the north-edge mux is about 430 um from the farthest pins (runs
+  tile_route_6, tile_clock_9).
+- core_clk spread across the hierarchy of 282.3 ps against 100 ps, from the top's gated bank and
+  read-register branches (run tile_route_6).
+- In shift, hold misses of up to 84.3 ps at FF inside the partitions flat (709 endpoints), because
+  the tile delivers core_clk later than port_clk and the partition's shift repair allows no skew
+  between its pins. The partition tolerates 3.8 ps (run port_skew_1); the fix is that skew as a
+  margin in the partition's shift SDC, which changes both levels.
+- 294 markers of the M4 spacing rule at the memories' west edges, where the kit's abstract puts
+  each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
+  Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
+- The routed partition fills 59.2% of its core against the 52% that sized it.
+- Three mutants survive the tile's bench, with their reasons in
+  [doc/verification.rst](doc/verification.rst), and the partition's sign-off run names three
+  survivors of its own draw (run release_4).
 
 ## RTL freeze
 
-The RTL is frozen at commit 020ccd9 (run record `runs/rtl_freeze.rst`): `rtl/`, `macros/` and
-`design.json` have not changed since. A later RTL change needs a reason from a report, a review
+The RTL is frozen at commit 020ccd9 (run record `runs/rtl_freeze.rst`): `rtl/` and `macros/` have
+not changed since, and `design.json` only in its list of bench runs (commit 6a3d698). A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit and run record.
 
 ## Building and testing
