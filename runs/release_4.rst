@@ -35,4 +35,11 @@ reports                        failed: the clock report of the clean clone stopp
                                applies it; that report's figures are in tile_route_6's record.
                                The area reports ran: the tile passes (hold buffers 6.72%, no
                                SLVT), the partition fails only utilization (59.17% against 52%)
+flat-timing                    failed, with the figures in tile_route_6's record: func SS setup
+                               -181.8 ps, shift hold -34.6 ps (SS) and -84.3 ps (FF)
+scan-shift, reset-unknowns,    still running at the time of this record (the partition's shift
+check-wells-tile               simulation had finished, the tile's was simulating)
 =============================  ==================================================================
+
+``make signoff`` itself goes on with the tile's sign-off run and then runs these checks again
+after it, with the clean clone's scripts.
