@@ -66,11 +66,13 @@ $(PORT_BUILD)/place.odb: $(PORT_BUILD)/place.inputs
 
 # Clock trees, with timing repair against them in the functional mode and hold repair in shift
 $(PORT_BUILD)/clock.inputs: $(PORT_BUILD)/place.odb port-force
-	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/$(PORT)/clock.tcl flow/$(PORT)/clock_shift.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc constraints/$(PORT)_shift.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
+	$(call port_hash_inputs,$(PORT_BUILD)/place.odb flow/$(PORT)/clock.tcl flow/$(PORT)/clock_skew.tcl flow/$(PORT)/clock_shift.tcl flow/$(PORT)/stage.tcl constraints/$(PORT)_func.sdc constraints/$(PORT)_shift.sdc /opt/signoff/sdc.tcl $(PORT_COMMON),openroad -version)
 
 $(PORT_BUILD)/clock.odb: $(PORT_BUILD)/clock.inputs
 	$(call port_openroad,,flow/$(PORT)/clock.tcl,$(PORT_BUILD)/clock.log)
 	@cat $(PORT_BUILD)/clock_summary.txt $(PORT_BUILD)/clock_trees.txt $(PORT_BUILD)/clock_hold.txt
+	$(call port_openroad,,flow/$(PORT)/clock_skew.tcl,$(PORT_BUILD)/clock_skew.log)
+	@cat $(PORT_BUILD)/clock_skew_*_repaired_summary.txt $(PORT_BUILD)/clock_skew_hold.txt
 	$(call port_openroad,,flow/$(PORT)/clock_shift.tcl,$(PORT_BUILD)/clock_shift.log)
 	@cat $(PORT_BUILD)/clock_shift_summary.txt $(PORT_BUILD)/clock_shift_hold.txt
 

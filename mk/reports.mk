@@ -3,10 +3,10 @@ REPORTS := $(BUILD)/reports
 REPORT_MODES := func shift
 PORT_FINAL ?= $(BUILD)/sms_port/final.odb
 TILE_FINAL ?= $(BUILD)/sms_tile/final.odb
-# Hold repair by stage of the partition's flow: func in clock.tcl, shift in clock_shift.tcl,
-# func again at global route
+# Hold repair by stage of the partition's flow: func in clock.tcl, shift in clock_skew.tcl and
+# clock_shift.tcl, func again at global route
 PORT_HOLD_STAGES := --before $(BUILD)/sms_port/place.odb --stage func:$(BUILD)/sms_port/clock_func.odb \
-  --stage shift:$(BUILD)/sms_port/clock.odb --stage func:$(BUILD)/sms_port/global_route.odb
+  --stage shift:$(BUILD)/sms_port/clock_skew.odb --stage shift:$(BUILD)/sms_port/clock.odb --stage func:$(BUILD)/sms_port/global_route.odb
 # The tile's flow repairs hold at the same stages and names its databases alike
 TILE_HOLD_STAGES ?= --before $(BUILD)/sms_tile/place.odb --stage func:$(BUILD)/sms_tile/clock_func.odb \
   --stage shift:$(BUILD)/sms_tile/clock.odb --stage func:$(BUILD)/sms_tile/global_route.odb

@@ -77,8 +77,10 @@ proc require_file {file what} {
 
 # Budgets of the plan's Clock trees section, in ps. A limit can be set lower for a test (for
 # example CLOCK_LIMITS="core_skew=10"), never higher.
+# The last, shift_pin_skew, is the skew between a partition's two clock pins that its own shift
+# hold repair allows (either pin 100 ps late), not a budget of the plan.
 set limits [dict create core_insertion 255 core_skew 70 port_insertion 350 port_skew 80 \
-  root_to_pin 310 flat_insertion 595 flat_skew 100]
+  root_to_pin 310 flat_insertion 595 flat_skew 100 shift_pin_skew 100]
 foreach item [setting CLOCK_LIMITS ""] {
   if {![regexp {^(\w+)=([0-9.]+)$} $item -> name value] || ![dict exists $limits $name]} {
     finish "CLOCK_LIMITS: '$item' names no limit of this report"
@@ -521,6 +523,36 @@ if {[catch {
   }
   close $slew_stream
   say "slew at each pin of the trees: $slew_file"
+
+  # Skew between each partition's two clock pins in shift, where scan_clk feeds both. For hold
+  # it is the later pin's late arrival less the other's early one.
+  if {$level eq "sms_tile" && $mode eq "shift"} {
+    set root_pin [sta::get_port_pin [get_ports scan_clk]]
+    set root_late [arrivals $root_pin max]
+    set root_early [arrivals $root_pin min]
+    for {set port 0} {$port < 8} {incr port} {
+      set partition u_port$port
+      set core_entries [dict get [dict get $traced core] entries]
+      set port_entries [dict get [dict get $traced port$port] entries]
+      if {![dict exists $core_entries $partition] || ![dict exists $port_entries $partition]} {
+        finish "scan_clk reaches no pair of clock pins of $partition"
+      }
+      set core_pins [dict get $core_entries $partition]
+      set port_pins [dict get $port_entries $partition]
+      foreach corner $corners {
+        set core_late [delay_ps [earliest_arrivals $core_pins max] $root_late $corner]
+        set core_early [delay_ps [earliest_arrivals $core_pins min] $root_early $corner]
+        set port_late [delay_ps [earliest_arrivals $port_pins max] $root_late $corner]
+        set port_early [delay_ps [earliest_arrivals $port_pins min] $root_early $corner]
+        if {"" in [list $core_late $core_early $port_late $port_early]} {
+          finish "no $corner scan_clk arrival at a clock pin of $partition"
+        }
+        set skew [expr {max($core_late - $port_early, $port_late - $core_early)}]
+        set later [expr {$core_late - $port_early >= $port_late - $core_early ? "core_clk late" : "port_clk late"}]
+        row pins shift_pin_skew_$partition $corner $skew [dict get $limits shift_pin_skew] $later
+      }
+    }
+  }
 } message]} {
   finish "stopped: $message"
 }

@@ -3,7 +3,7 @@
 # port-side Gray pointers into their synchronizers.
 source flow/sms_port/stage.tcl
 
-read_stage_db $build_dir/clock_func.odb [list $slow_corner $fast_corner]
+read_stage_db $build_dir/clock_skew.odb [list $slow_corner $fast_corner]
 set ::clock_tree_built 1
 read_constraints $sdc_shift
 source $platform_dir/setRC.tcl
