@@ -13,8 +13,9 @@ estimate_parasitics -placement
 
 # Ports out of this repair
 # The port budgets count from one register's clock, which a source latency moves too, so the
-# ports are left to the plain repair of the next session. OpenROAD cannot take these exceptions
-# back (unset_path_exceptions stops on is_clock_pin), hence the session of their own.
+# ports are left to the plain repair of the next session. This OpenROAD cannot take these
+# exceptions back (unset_path_exceptions stops on is_clock_pin, which it lacks), hence the session
+# of their own. unset_clock_latency stops likewise, so the latency is set back to 0.
 set_false_path -hold -from [all_inputs -no_clocks]
 set_false_path -hold -to [all_outputs]
 
@@ -28,7 +29,7 @@ foreach late_pin {core_clk port_clk} {
   set_clock_latency -source $pin_skew [get_ports $late_pin]
   report_stage_timing clock_skew_${late_pin}_late $build_dir $slow_corner $fast_corner
   repair_timing -hold -hold_margin 6 -verbose
-  unset_clock_latency -source [get_ports $late_pin]
+  set_clock_latency -source 0 [get_ports $late_pin]
 }
 
 detailed_placement
@@ -38,7 +39,7 @@ estimate_parasitics -placement
 foreach late_pin {core_clk port_clk} {
   set_clock_latency -source $pin_skew [get_ports $late_pin]
   report_stage_timing clock_skew_${late_pin}_repaired $build_dir $slow_corner $fast_corner
-  unset_clock_latency -source [get_ports $late_pin]
+  set_clock_latency -source 0 [get_ports $late_pin]
 }
 report_hold_share $build_dir/clock_skew_hold.txt
 write_db $build_dir/clock_skew.odb
