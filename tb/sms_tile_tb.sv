@@ -1109,8 +1109,16 @@ module sms_tile_tb;
         send_cell(p, 1 + random.below(2));
         queue_idle(p, random.below(6));
       end
+
+      // End on a late last through a valid route. Its buffer is given up at flit 16, and once
+      // the tail is dropped STATUS must count no ingress buffer.
+      send_late_last(p, 1 + random.below(2), random.range(17, 24));
     end
     wait_quiet();
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_check(port_address(p, int'(REG_STATUS)), 32'h0, "STATUS after a late last");
+    end
   endtask
 
   // Route-table writes during traffic
