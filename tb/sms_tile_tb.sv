@@ -326,6 +326,15 @@ module sms_tile_tb;
     end
   endtask
 
+  // Queue count flits of a cell from flit first on, so that the rest can follow later
+  task automatic queue_flits(int port, sms_cell packet, int first, int count);
+    sms_flit item;
+    for (int k = first; k < first + count; k++) begin
+      item = new(packet.flit(k), 1'b1, (k + 1) == packet.last_position, packet, k);
+      rx_queue[port].push_back(item);
+    end
+  endtask
+
   task automatic queue_idle(int port, int cycles);
     sms_flit item;
     for (int k = 0; k < cycles; k++) begin
@@ -869,7 +878,8 @@ module sms_tile_tb;
   // other outputs wait or are dropped for no buffer. Afterwards the clocks of ports 4 to 7 stop
   // while ports 0 to 3 send to them, which fills their egress buffers and queues and the whole
   // store exactly and discards the rest at the full queues. Their resets then drain them without
-  // a clock. Last, every output clock stops in mid-cell while its egress FIFO fills.
+  // a clock, in the middle of a cell that found no ingress buffer. Last, every output clock stops
+  // in mid-cell while its egress FIFO fills.
   task automatic test_oversubscribe();
     localparam int CELLS = 84;
     localparam int STOPPED_CELLS = 70;
@@ -880,7 +890,9 @@ module sms_tile_tb;
     logic [31:0] no_buffer_before;
     logic [31:0] framing_before;
     logic [31:0] route_before;
+    logic [31:0] cells_before;
     sms_cell waiting [CELL_BUFFERS];
+    sms_cell late_cell;
     int held;
 
     for (int p = 0; p < NUM_PORTS; p++) set_route(p, p % 4, p % 4);
@@ -974,10 +986,31 @@ module sms_tile_tb;
     reg_check(port_address(3, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before + 1,
               "RX_DROP_NO_BUFFER of input 3 with the store full");
 
+    // Flit 1 of the next cell on input 0 arrives while every buffer of that input still waits,
+    // and the other 15 flits only once the drain below has let the waiting cells into the
+    // store. The cell must still be dropped whole and counted once for no buffer, and the cell
+    // behind it taken.
+    reg_read(port_address(0, int'(REG_RX_CELLS)), cells_before);
+    reg_read(port_address(0, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before);
+    late_cell = model.new_cell(0, 0);
+    queue_flits(0, late_cell, 0, 1);
+
+    // Flit 1 must pass the link stages and the ingress FIFO before the drain frees a buffer
+    #(40.0);
+
     // Their resets drain them without a clock, and the clocks then run for the minimum length
     pulse_stopped_port_reset(8'hF0);
+    queue_flits(0, late_cell, 1, FLITS_PER_CELL - 1);
+    send_cell(0, 0);
     wait_quiet(60.0);
     park_links(8'h09);
+    if (late_cell.delivered) begin
+      fail($sformatf("%s found no ingress buffer at flit 1 and was sent at output %0d", late_cell.name(),
+                     late_cell.delivered_output));
+    end
+    reg_check(port_address(0, int'(REG_RX_DROP_NO_BUFFER)), no_buffer_before + 1,
+              "RX_DROP_NO_BUFFER after buffers freed inside a cell");
+    reg_check(port_address(0, int'(REG_RX_CELLS)), cells_before + 1, "RX_CELLS after buffers freed inside a cell");
     foreach (waiting[k]) begin
       if (!waiting[k].delivered || waiting[k].delivered_output != 3) begin
         fail($sformatf("%s waited on the write bus for output 3 and was %s", waiting[k].name(),
