@@ -31,9 +31,11 @@ Runs
    * - test=oversubscribe
      - outputs 0 to 3 at 200% until their queues and the free cells run out, queue-full and
        no-buffer drops with the drop priority checked exactly, output clocks stopped in mid-cell,
-       cells held behind a later route lookup
+       cells held behind a later route lookup, and a cell whose first flit finds no ingress
+       buffer while buffers free up before its last, which must be dropped whole and counted once
    * - test=errors
-     - early, missing and late last, invalid routes, framing over route, exact counts
+     - early, missing and late last, invalid routes, framing over route, exact counts, and STATUS
+       counting no ingress buffer once a late last's tail is dropped
    * - test=route_update
      - route-table writes during traffic; counters never decrease during traffic
    * - test=registers
@@ -122,6 +124,40 @@ was found:
 
 These paragraphs rest on reading the RTL; signoff did not try the survivors for differences that
 no output uses, because the design is too large for that analysis.
+
+The partition draws its own mutants from its RTL and runs the same bench on it. Its run in
+release_4 left three survivors. Two checks were added for them, each seen to fail on its mutant
+and to pass on the RTL (copies of the RTL outside the repository, built as signoff builds the
+bench). The errors run now ends each port on a late last and reads STATUS, which fails with
+``STATUS after a late last ... reads 00000001`` when ``buffer_taken`` is held at 1 while a bad
+cell's tail is dropped. The oversubscribe run now frees ingress buffers in the middle of a cell
+that found none at flit 1, which fails with six errors (the cell sent with two stale flits,
+RX_DROP_NO_BUFFER 3 for 4, RX_CELLS one high) when ``buffer_taken`` is reloaded at every flit,
+the drawn mutant 104. The partition's check then caught 29 of 30 over all modules and 19 of 20 in
+control logic (``signoff run signoff/sms_port.toml --only lock,design,bench,mutants,coverage``,
+26 December). Two survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - survivor
+     - why no run shows it
+   * - ``u_egress.capture`` without its core reset (the synchronizer's output stuck at 1 in its
+       reset branch)
+     - the register differs only if ``rd_valid`` is 1 at the partition's last core reset edge.
+       The top clears its ``rd_valid`` register from its own synchronizer of the same reset on the
+       same clock and holds no queue entry just after reset, so the tile never drives it there.
+       A side-by-side simulation of the partition with and without the mutant, on random traffic,
+       differed only when ``rd_valid`` pulsed during reset (21,579 output differences), and never
+       with the top's behaviour
+   * - ``u_ingress.write_flit`` stuck at 1
+     - the extra writes reach only a buffer that is free, which the next complete cell rewrites
+       whole, or one whose cell has already been copied into the write-data register and is not
+       read again. The same side-by-side simulation showed no output difference in either mode
+
+The tile's own draw was run again with both checks (same command on signoff/sms_tile.toml) and
+left the three survivors of the table above.
 
 Known weaknesses of the bench
 -----------------------------
