@@ -39,3 +39,6 @@ tile_clock_9,sms_tile,cts,c528002,-37.8,-147.2,7.6,,,,,runs/tile_clock_9.rst
 port_skew_1,sms_port,sta,8a6967c,,,3.8,,,,,runs/port_skew_1.rst
 tile_route_6,sms_tile,route,c528002,-164.7,-46031.8,2.1,0,0,6877.8,57904,runs/tile_route_6.rst
 release_4,sms_port,signoff,c528002,16.0,0,3.8,0,0,5625.0,,runs/release_4.rst
+port_route_3,sms_port,global_route,d9e514b,-4.8,-4.8,7.1,0,,5727.4,,runs/port_route_3.rst
+port_route_3,sms_port,route,d9e514b,11.2,0,6.8,0,0,5727.4,31497,runs/port_route_3.rst
+port_route_3,sms_port,signoff,d9e514b,11.2,0,4.0,0,0,5727.4,,runs/port_route_3.rst
