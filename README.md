@@ -25,22 +25,22 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +16.0 ps signed off | -164.7 ps routed and extracted in the flow (TNS -46,031.8 ps); flat across the hierarchy -181.8 ps (4,237 endpoints); sign-off's own figure not yet read (first routed tile: -380.0 ps) | port_route_2, tile_route_6, tile_route_4 |
-| hold at FF | slack >= 0 | +3.8 ps signed off | +2.1 ps func in the flow, +2.1 ps flat; flat in shift -84.3 ps inside the partitions (709 endpoints), -34.6 ps at SS (368) | port_route_2, tile_route_6 |
+| core clock, setup | 941 ps, slack >= 0 | +11.2 ps signed off | -164.7 ps routed and extracted in the flow (TNS -46,031.8 ps); flat across the hierarchy -181.8 ps (4,237 endpoints); sign-off's own figure not yet read (first routed tile: -380.0 ps) | port_route_3, tile_route_6, tile_route_4 |
+| hold at FF | slack >= 0 | +4.0 ps signed off; in shift it holds with either clock pin up to about 100 ps late | +2.1 ps func in the flow, +2.1 ps flat; flat in shift -84.3 ps inside the partitions (709 endpoints), -34.6 ps at SS (368), on the partition before its skew repair | port_route_3, tile_route_6 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
-| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 59.2% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_2, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.9 ps | flat 557.7 ps to the latest flop; partition pins 346.2 to 367.5 ps, 192.4 to 194.2 ps inside (func, SS); in shift 931.3 ps | port_route_2, tile_route_6 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.1 ps | 26.0 ps inside each partition; 282.3 ps across the hierarchy (func, SS) | port_route_2, tile_route_6 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.3 ps, 15.6 ps | 114.7 to 119.4 ps inside the partitions; skew 32.6 to 67.3 ps in func, 82.8 to 105.3 ps in shift (SS) | port_route_2, tile_route_6 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 4.10% (func 4.05%, shift 0.05%) | 6.72% (func 5.97%, shift 0.75%) | port_route_2, tile_route_6 |
-| SLVT cells | <= 35% | 5.6% of cells | none | port_route_2, tile_route_6 |
+| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 60.25% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, floorplan of the tile |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.2 ps | flat 557.7 ps to the latest flop; partition pins 346.2 to 367.5 ps, 192.4 to 194.2 ps inside (func, SS); in shift 931.3 ps | port_route_3, tile_route_6 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 25.0 ps | 26.0 ps inside each partition; 282.3 ps across the hierarchy (func, SS) | port_route_3, tile_route_6 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.4 ps, 15.8 ps | 114.7 to 119.4 ps inside the partitions; skew 32.6 to 67.3 ps in func, 82.8 to 105.3 ps in shift (SS) | port_route_3, tile_route_6 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.81% (func 4.04%, shift 1.77%) | 6.72% (func 5.97%, shift 0.75%) | port_route_3, tile_route_6 |
+| SLVT cells | <= 35% | 5.4% of cells | none | port_route_2, tile_route_6 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 11 iterations | check-floorplan-port, tile_route_6 |
 | global-route overflow | 0 | 0 | 0 after the first route (19 rounds, 2 h 26 min) and after every incremental route, with the transition limit's buffers and routability-driven placement; timing-driven placement alone left 2,085 regions after 20 rounds (stopped) | port_clock_1, tile_route_6, tile_route_5 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
-| mutants | 26 of 30 and 14 of 20 | caught 47 of 50 draws (27 of 30, 20 of 20) | same bench | signoff-function, 25 December |
+| mutants | 26 of 30 and 14 of 20 | own draw: 29 of 30 and 19 of 20 | 27 of 30 and 20 of 20 | signoff runs with mutants on 26 December (port_route_3, signoff-function) |
 | coverage | 90% lines and branches | 100% lines and branches | same bench | signoff-function, 25 December |
 
 Figures marked as estimates rest on placement parasitics, the partition's abstract and the SRAMs'
@@ -49,7 +49,8 @@ typical-only views.
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
 figures three times (runs release_1, release_2 and release_3, the last by `make signoff` on a
-clean clone). What passes on every landing is the CI set below:
+clean clone). Rebuilt with the shift repair for skew between its clock pins, it passed again
+(27 passed, run port_route_3). What passes on every landing is the CI set below:
 the locked limits, the design description, all twelve bench runs on the RTL, mutants and coverage,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
@@ -94,17 +95,19 @@ Open, with the run that measured it:
   tile_route_6, tile_clock_9).
 - core_clk spread across the hierarchy of 282.3 ps against 100 ps, from the top's gated bank and
   read-register branches (run tile_route_6).
-- In shift, hold misses of up to 84.3 ps at FF inside the partitions flat (709 endpoints), because
-  the tile delivers core_clk later than port_clk and the partition's shift repair allows no skew
-  between its pins. The partition tolerates 3.8 ps (run port_skew_1); the fix is that skew as a
-  margin in the partition's shift SDC, which changes both levels.
+- In shift, hold misses of up to 84.3 ps at FF inside the partitions flat (709 endpoints,
+  run tile_route_6), because the tile delivers core_clk up to about 90 ps after port_clk and the
+  partition's shift repair allowed no skew between its pins (3.8 ps, run port_skew_1). The
+  partition now repairs shift hold with either pin 100 ps late and holds it up to about 100 ps
+  (run port_route_3), and the tile's clock report checks that skew; the tile is being rebuilt on
+  that partition and has not been measured on it.
 - 294 markers of the M4 spacing rule at the memories' west edges, where the kit's abstract puts
   each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
   Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
-- The routed partition fills 59.2% of its core against the 52% that sized it.
-- Three mutants survive the tile's bench, with their reasons in
-  [doc/verification.rst](doc/verification.rst), and the partition's sign-off run names three
-  survivors of its own draw (run release_4).
+- The routed partition fills 60.25% of its core against the 52% that sized it (run port_route_3).
+- Three mutants survive the tile's bench and two the partition's own draw, with their reasons in
+  [doc/verification.rst](doc/verification.rst). Two new bench checks caught the partition's third
+  survivor and a second form of it.
 
 ## RTL freeze
 
