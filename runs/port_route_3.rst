@@ -56,22 +56,24 @@ Tolerance of the routed partition
 ---------------------------------
 
 The measurement of run port_skew_1 was repeated on this database (OpenSTA in openroad, final
-database and SPEF at SS and FF, shift SDC, a source latency on one pin), with the ports' hold
-checks left out, since at the tile the ports meet the tile's own registers and flat timing
-judges them:
+database at SS and FF with the SPEF read for each corner, shift SDC, a source latency on one
+pin), with the ports' hold checks left out, since at the tile the ports meet the tile's own
+registers and flat timing judges them:
 
 ===========  =========================  =========================
 skew         core_clk late, FF / SS     port_clk late, FF / SS
 ===========  =========================  =========================
-0 ps         +11.6 / +47.9 ps           +11.6 / +47.9 ps
-60 ps        +11.6 / +47.9 ps           +11.6 / +47.9 ps
-90 ps        +11.6 / +47.9 ps           +9.4 / +47.9 ps
-100 ps       +2.8 / +47.9 ps            -0.6 / +47.9 ps (2 endpoints)
-110 ps       -7.2 ps (37 endpoints)     -10.6 ps (42 endpoints)
+0 ps         +12.7 / +47.9 ps           +12.7 / +47.9 ps
+60 ps        +12.7 / +47.9 ps           +12.7 / +47.9 ps
+90 ps        +12.7 / +47.9 ps           +12.7 / +47.9 ps
+100 ps       +5.5 / +47.9 ps            +3.8 / +47.9 ps
+110 ps       -4.5 ps (21 endpoints)     -6.2 ps (24 endpoints)
 ===========  =========================  =========================
 
 So the partition holds shift hold inside itself for either pin up to about 100 ps late, against
-3.8 ps before. With the ports' checks left in, the port budgets (counted from one register's
+3.8 ps before. The worst endpoints at 100 ps are ``u_ingress.flit_data_reg[6]/D`` (core_clk
+late) and ``u_link_tx.tx_data_reg[33]/D`` (port_clk late). A first reading of the SPEF once, with
+both corners loaded, gave FF figures 1 to 4 ps lower. With the ports' checks left in, the port budgets (counted from one register's
 clock, which the latency moves) fail from 30 ps on, as in port_skew_1; those are not paths of the
 tile. The tile's clock report now checks in shift that each partition's two pins stay within
 100 ps of each other (``shift_pin_skew``, with a bad case), which needs a routed tile and has not

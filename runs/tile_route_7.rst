@@ -1,0 +1,37 @@
+The tile rebuilt on the partition with the skew repair
+======================================================
+
+This session's build folder under /var/cache started empty, so both levels were built again from
+synthesis by their make targets (``make build-port``, then ``make build-tile``), with the flow
+files of commit d9e514b. The partition is the one of run port_route_3, whose shift repair allows
+either clock pin to come 100 ps late. Every tile script is unchanged from run tile_route_6, so this
+run also shows how closely the tile's flow repeats itself on a partition whose views moved.
+
+Placement and trees
+-------------------
+
+Synthesis gave 23,939 cells for the top's own logic, as before. The routability-driven placement
+ended at iteration 9,495 (12,919 in tile_place_6) with the same message::
+
+   [INFO GPL-0089] Routability finished. Reverting to minimal observed routing congestion, could not reach target.
+
+==========================================  ====================  ====================
+figure (placement parasitics, SS)           tile_place_6          this run
+==========================================  ====================  ====================
+func setup WNS / TNS after the trees        -38.0 / -152.9 ps     -37.6 / -50.5 ps
+func hold WNS after the trees (FF)          +7.6 ps               +6.5 ps
+hold buffers after the func repair          5,534 (5.97%)         4,479 (4.92%)
+hold buffers after the shift repair         --                    4,948 (5.40%)
+partitions' core_clk pins                   389.8 to 391.4 ps     390.4 to 392.5 ps
+top registers' core_clk arrival             --                    329.9 to 569.0 ps
+core_clk mean register arrival              --                    415.6 ps
+==========================================  ====================  ====================
+
+The shift stage's repair brought shift hold from -111.4 ps to +10.0 ps with 469 buffers, with
+shift setup at +213.8 ps.
+
+Global route
+------------
+
+The first global route started at 06:04 and had 486 regions over capacity after five rounds and
+42 after ten (358 and 24 in tile_route_6). It was still running when this record was written.
