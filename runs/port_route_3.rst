@@ -73,7 +73,7 @@ skew         core_clk late, FF / SS     port_clk late, FF / SS
 So the partition holds shift hold inside itself for either pin up to about 100 ps late, against
 3.8 ps before. The worst endpoints at 100 ps are ``u_ingress.flit_data_reg[6]/D`` (core_clk
 late) and ``u_link_tx.tx_data_reg[33]/D`` (port_clk late). A first reading of the SPEF once, with
-both corners loaded, gave FF figures 1 to 4 ps lower. With the ports' checks left in, the port budgets (counted from one register's
+both corners loaded, gave FF figures 1 to 5 ps lower. With the ports' checks left in, the port budgets (counted from one register's
 clock, which the latency moves) fail from 30 ps on, as in port_skew_1; those are not paths of the
 tile. The tile's clock report now checks in shift that each partition's two pins stay within
 100 ps of each other (``shift_pin_skew``, with a bad case), which needs a routed tile and has not
