@@ -60,10 +60,13 @@ The tile is routed but not signed off. It was rebuilt with every fix of its firs
 `runs/`): placed routability-driven, global route at zero overflow after 19 rounds, detailed
 route clean after 11 rounds (1 h 15 min on 12 threads), and a GDS that holds the routed partition
 eight times. In the same run the partition passed its sign-off again. The tile's whole sign-off
-run on this database was still running when these figures were written, so the tile's rows above
-that name tile_route_6 come from the flow's own extracted timing and the own reports, and the
-sign-off items in `signoff/pending` still carry the figures of the first routed tile (run
-tile_route_4).
+run on that database did not finish: the machine was replaced before it ended and its build
+folder was lost, so the tile's rows above that name tile_route_6 come from the flow's own
+extracted timing and the own reports, and the sign-off items in `signoff/pending` still carry the
+figures of the first routed tile (run tile_route_4). The tile is now being rebuilt on the
+partition of run port_route_3 (run tile_route_7), and a trial with delay chains on the core
+tree's early leaves (run tile_clock_10) brought the top's register spread from 239.1 to 97.8 ps
+at the tree stage; both were in global route when these figures were written.
 
 The first routed tile's whole sign-off run (tile_route_4) passed 22 checks, among them bench,
 gatesim, equiv, rtl, routing, power (151.9 mW) and levels. Two of its failures were faults of the
