@@ -55,8 +55,10 @@ memory clock pins spread wider (204.9 ps against 139.0 ps), since each copies it
 delayed or not.
 
 These are estimates on placement parasitics. The global route of this run was started in the same
-work tree and had not finished when this record was written; it decides whether the flow takes
-the change. The code that was added::
+work tree at about 06:45 and had not finished when this record was written. Its regions over
+capacity were 510, 53, 42 and 2 after 5, 10, 15 and 20 rounds, against 486, 42, 22 and 17 in the
+tile's own rebuild (tile_route_7), so the added buffers have not made routing harder so far. Its
+timing after the route decides whether the flow takes the change. The code that was added::
 
    # Early leaves
    # The builder balances gated branches against free ones coarsely: the free registers came up to

@@ -33,5 +33,21 @@ shift setup at +213.8 ps.
 Global route
 ------------
 
-The first global route started at 06:04 and had 486 regions over capacity after five rounds and
-42 after ten (358 and 24 in tile_route_6). It was still running when this record was written.
+The first global route started at 06:04. It converged more slowly than in tile_route_6, which had
+no region over capacity after 19 rounds:
+
+=====================  ============  ============  ====================
+regions over capacity  tile_route_6  this run      tile_clock_10 trial
+=====================  ============  ============  ====================
+after 5 rounds         358           486           510
+after 10 rounds        24            42            53
+after 15 rounds        5             22            42
+after 20 rounds        0 (at 19)     17            2
+after 25 rounds        --            4             --
+=====================  ============  ============  ====================
+
+The remaining regions lie in the middle of the strip (x = 238 to 344 um, y = 152 to 276 um), where
+the read-data and write-data buses cross. The route was still in its 25th of at most 30 rounds at
+08:19, when this record was written. The stage stops with an error if any overflow is left after
+the 30th (``global_route_step``), so the route may yet fail here. Everything after it (repair,
+detailed route, GDS, sign-off and the own checks) has not run.
