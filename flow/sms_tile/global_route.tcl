@@ -128,8 +128,9 @@ global_route_step repair_timing -end_incremental -resistance_aware -critical_net
 check_placement -verbose
 global_connect
 
-# Reports
-estimate_parasitics -global_routing
+# Reports. The estimate is also written as SPEF (global_route_SS.spef and _FF.spef), so that the
+# routed tile's paths can be timed again on it.
+estimate_parasitics -global_routing -spef_file $build_dir/global_route.spef
 report_stage_timing global_route $build_dir SS FF
 report_clock_trees $build_dir/global_route_trees.txt SS FF
 report_hold_share $build_dir/global_route_hold.txt
