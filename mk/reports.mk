@@ -53,3 +53,19 @@ area-report-tile:
 
 reports-selftest:
 	python3 scripts/clock_area_selftest.py --cases tests/cases/reports --work $(REPORTS)/selftest
+
+# The routed tile's worst setup paths timed again on the global route's estimate, stage by stage.
+# A diagnostic: it fails only when it can't read its inputs.
+COMPARE_DIR := $(REPORTS)/sms_tile/compare
+COMPARE_ENV := DESIGN_SETUP=flow/sms_tile/setup.tcl COMPARE_STAGE=flow/sms_tile/stage.tcl \
+  COMPARE_DB=$(TILE_FINAL) COMPARE_SDC=constraints/sms_tile_func.sdc COMPARE_LIST=$(COMPARE_DIR)/paths.list
+.PHONY: compare-paths-tile
+compare-paths-tile:
+	@mkdir -p $(COMPARE_DIR)
+	rm -f $(COMPARE_DIR)/paths.list
+	$(COMPARE_ENV) COMPARE_SPEF=$(BUILD)/sms_tile/final.spef COMPARE_OUT=$(COMPARE_DIR)/extracted.txt \
+	  openroad -no_init -exit scripts/compare_paths.tcl > $(COMPARE_DIR)/extracted.log 2>&1 || { tail -20 $(COMPARE_DIR)/extracted.log; exit 1; }
+	$(COMPARE_ENV) COMPARE_SPEF=$(BUILD)/sms_tile/global_route_SS.spef COMPARE_OUT=$(COMPARE_DIR)/estimate.txt \
+	  openroad -no_init -exit scripts/compare_paths.tcl > $(COMPARE_DIR)/estimate.log 2>&1 || { tail -20 $(COMPARE_DIR)/estimate.log; exit 1; }
+	python3 scripts/compare_paths.py $(COMPARE_DIR)/extracted.txt $(COMPARE_DIR)/estimate.txt > $(COMPARE_DIR)/compare.txt
+	tail -8 $(COMPARE_DIR)/compare.txt
