@@ -152,7 +152,8 @@ eight threads), runs `signoff run` on each and then the project's own checks (cl
 timing, scan shift, reset simulation and well taps); the tile takes about 8 hours of it. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
-shift and four-state reset simulations.
+shift and four-state reset simulations. `make compare-paths-tile` times the routed tile's worst setup paths again on
+the global route's estimate (its SPEF) and lists how much each cell and wire delay changed.
 
 Build outputs go to `build/`, which can be a link to a folder outside the checkout. Each flow stage
 saves its database there and reruns only when the content of its inputs changes.
