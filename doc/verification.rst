@@ -112,7 +112,8 @@ was found:
      - why no run shows it
    * - ``u_port2.u_regs.rx_drops_framing[30]`` stuck at 0
      - the counter reaches bit 30 only after 2^30 framing drops, 1.29 s of tile time at one drop
-       per port clock, about 18 hours of simulation; the counter can't be preloaded
+       per port clock, about 18 hours of simulation, and the counter can't be preloaded from the
+       pins
    * - bank 4 write-word clock gate held open
      - the write-data register then reloads on every edge, but the bank takes it only on the
        edge where its registered write enable is high, which the real gate also opened for, so
@@ -159,6 +160,92 @@ control logic (``signoff run signoff/sms_port.toml --only lock,design,bench,muta
 The tile's own draw was run again with both checks (same command on signoff/sms_tile.toml) and
 left the three survivors of the table above.
 
+Whitebox probe
+~~~~~~~~~~~~~~
+
+No bench run can catch the five survivors. Signoff drives the bench from the pins only (a bench
+may not reach inside ``dut``, and each mutant is simulated on one flattened module that Yosys
+writes, where the design's instance names are gone), and it takes at most twelve runs, which the
+bench already has. Three of the mutants change no output, the counter bit needs 2^30 events, and
+the tile never drives ``rd_valid`` high at a partition's last core reset edge. We therefore check
+the intended behaviour from inside the design, in a wrapper around the unchanged bench
+(``sms_tile_probe`` in ``tb/sms_tile_probe.sv``). The wrapper is no part of sign-off, so signoff
+still judges these mutants with the bench alone, and they remain its survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 36
+
+   * - check
+     - intended behaviour
+     - result on its mutant
+   * - bank write data
+     - each bank's write-data register changes only at a write slot (``write_load`` high) or in
+       core reset
+     - bank 4's gate held open: ``probe: bank 4 write data changed outside a write slot`` in 11
+       runs (scan_capture writes no cell)
+   * - read register
+     - each slice of the read register changes only at a read capture or in core reset
+     - slice 12's gate held open: ``probe: read register slice 12 changed outside a read
+       capture`` in 11 runs
+   * - ingress buffers
+     - an ingress buffer word changes only at an edge where the flit register holds a valid flit,
+       or in core reset
+     - ``write_flit`` stuck at 1 in port 0: ``probe: sms_tile_probe.u_port0.g_buffer[0].g_word[0]
+       ingress buffer word changed without a flit`` and the same for other words, in 11 runs
+   * - core reset with rd_valid
+     - a partition in core reset ignores ``rd_valid``. The probe forces ``rd_valid`` high at every
+       partition from the first to the last edge of each core reset, and no partition may then
+       hold an egress buffer in the four edges after the release
+     - ``capture`` without its reset in port 0: ``probe: port 0 holds 1 egress buffers after a
+       core reset with rd_valid high`` at the power-up reset of all 12 runs, then the slot
+       arbiter's credit assertion
+   * - counter carries
+     - every partition counter carries into each bit and holds it. At the first 31 events of a
+       counter that the bus is not reading, the probe sets it to 2^k - 1 (k from 31 down to 1).
+       It must read 2^k after the event, and still 2^k after the next edge if that edge has no
+       event, and is then set to its own value plus one
+     - bit 30 of port 2's RX_DROP_FRAMING stuck at 0 in the next value: ``probe:
+       u_port2.rx_drops_framing reads 00000000 one event after 3fffffff``. Stuck at 0 only in
+       the hold path: ``probe: u_port2.rx_drops_framing went from 40000000 to 00000000 at an
+       edge without an event``. Both in errors, the only run with two framing drops on port 2
+
+Signoff names the counter mutant as a stuck bit at pin A of a Yosys mux, which can be the mux
+that holds the counter without an event or the one that selects the reset value, so both forms
+were tried. Note that the probe forces ``rd_valid`` low over the first edge after the reset
+before it releases it, because a forced variable keeps its value until its next assignment in
+Verilator and a partition out of reset would take that 1 as a read.
+
+Each mutant was applied by hand to its one instance in a copy of the RTL outside the repository.
+With the bench alone, all twelve runs passed on every copy. With the probe, each copy failed in
+the runs listed above. On the RTL the probe passed all twelve runs, with 52 core resets under a
+forced ``rd_valid`` and 4371 counter carries checked. ``make bench-probe`` builds the probe with
+the bench's flags and runs it with each of the bench's plusargs. A run passes when it prints BENCH
+PASS, no ERROR line and the probe's closing count of forced resets and carries, and CI runs the
+target on every landing. With ``write_flit`` stuck at 1 in a copy of the RTL, the target failed 11
+of the 12 runs (912 to 4,709 errors each) and passed scan_capture, which carries no cell.
+
+With the probe in ``tb/``, both signoff runs (``--only lock,design,bench,mutants,coverage`` on
+signoff/sms_tile.toml and signoff/sms_port.toml, 26 December) passed every check they ran and
+gave the counts above again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - draw
+     - caught over all modules
+     - caught in control logic
+     - survivors
+   * - tile
+     - 27 of 30
+     - 20 of 20 (one of them hung)
+     - 2, 10 and 15, the three of the tile's table
+   * - partition
+     - 29 of 30 (2 more proved equivalent, 1 set aside)
+     - 19 of 20 (1 more proved equivalent)
+     - 15 (``capture``) and 106 (``write_flit``)
+
 Known weaknesses of the bench
 -----------------------------
 
@@ -178,6 +265,10 @@ signoff takes.
 The bench runs with zero delay, so a synchronizer never goes metastable. The stale FIFO read in
 the cycle before the far end's reset (design review finding 17) can't occur on the ingress side
 in simulation and is not checked there.
+
+The whitebox probe runs in CI (``make bench-probe``) but in no signoff check, so signoff still
+counts its five mutants as survivors. A counter carries into its upper bits only in runs with
+enough events of that counter (port 2's RX_DROP_FRAMING reaches bit 30 only in errors).
 
 Gate-level simulation of the synthesized and final netlists (signoff's gatesim) has not been run
 yet, nor the scan shift and four-state reset simulations on final netlists. Both own simulations

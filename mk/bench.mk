@@ -25,3 +25,26 @@ bench: $(BENCH_DIR)/obj/sms_tile_tb
 	  case "$$last" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
 	exit $$status
+
+# Whitebox probe: the bench inside a wrapper that checks the design's internals (clock-gated
+# registers, ingress buffer writes, counter carries, rd_valid during core reset). A run passes on
+# BENCH PASS with no ERROR line and the probe's closing count.
+PROBE_DIR := $(BUILD)/probe
+
+$(PROBE_DIR)/obj/sms_tile_probe: design.json $(wildcard rtl/*.sv macros/*.sv tb/*.sv)
+	mkdir -p $(PROBE_DIR)
+	verilator $(VERILATOR_FLAGS) --top-module sms_tile_probe -Mdir $(PROBE_DIR)/obj -o sms_tile_probe \
+	  $(BENCH_SOURCES) tb/sms_tile_probe.sv -v $(ICG_MODEL) > $(PROBE_DIR)/build.log 2>&1 || (tail -40 $(PROBE_DIR)/build.log; false)
+
+.PHONY: bench-probe
+bench-probe: $(PROBE_DIR)/obj/sms_tile_probe
+	@status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(PROBE_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '_-').log; \
+	  $(PROBE_DIR)/obj/sms_tile_probe $$(echo $$run | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  errors=$$(grep -c '^ERROR' $$log); \
+	  counts=$$(grep '^probe: .* checked$$' $$log | tail -1); \
+	  if grep -q '^BENCH PASS' $$log && [ "$$errors" -eq 0 ] && [ -n "$$counts" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-28s %s, %s errors, %s\n' "$$run" "$$verdict" "$$errors" "$${counts:-no probe counts}"; \
+	done; \
+	exit $$status

@@ -1,6 +1,6 @@
 # Checks that CI runs on every landing (make test)
 
-CI_TARGETS := signoff-lock signoff-function place-port early-port check-floorplan-port check-floorplan-selftest check-wells-selftest synth-tile early-tile
+CI_TARGETS := signoff-lock signoff-function bench-probe place-port early-port check-floorplan-port check-floorplan-selftest check-wells-selftest synth-tile early-tile
 
 .PHONY: test
 test:

@@ -118,9 +118,11 @@ Open, with the run that measured it:
   each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
   Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
 - The routed partition fills 60.25% of its core against the 52% that sized it (run port_route_3).
-- Three mutants survive the tile's bench and two the partition's own draw, with their reasons in
-  [doc/verification.rst](doc/verification.rst). Two new bench checks caught the partition's third
-  survivor and a second form of it.
+- Three mutants survive the tile's bench and two the partition's own draw in sign-off's mutants
+  check. Sign-off's bench drives the pins only, and none of the five shows there. Each is caught
+  by a whitebox check of the bench wrapper that `make bench-probe` runs in CI, seen to fail on its
+  mutant in a copy of the RTL; sign-off does not count that wrapper
+  ([doc/verification.rst](doc/verification.rst), Whitebox probe).
 
 ## RTL freeze
 
@@ -139,6 +141,7 @@ the routed partition are built by `make signoff`, not by CI. It runs, and counts
 |---|---|
 | `signoff-lock` | `signoff lock`: the locked limits equal the specification's |
 | `signoff-function` | `signoff run signoff/sms_tile.toml --only lock,design,bench,mutants,coverage` |
+| `bench-probe` | the bench in a whitebox wrapper (`tb/sms_tile_probe.sv`) whose checks catch the five mutants that survive sign-off's draws; every run must pass |
 | `place-port` | synthesis, floorplan and global placement of `sms_port`; fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply |
 | `early-port` | `signoff run signoff/sms_port.toml --early` on the placed partition |
 | `check-floorplan-port` | the project's floorplan and scan check on the placed partition |
