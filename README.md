@@ -50,7 +50,8 @@ The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PA
 GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
 figures three times (runs release_1, release_2 and release_3, the last by `make signoff` on a
 clean clone). Rebuilt with the shift repair for skew between its clock pins, it passed again
-(27 passed, run port_route_3). What passes on every landing is the CI set below:
+(27 passed, run port_route_3), and once more, with the same figures, when it was rebuilt from an
+empty build folder (run port_route_4). What passes on every landing is the CI set below:
 the locked limits, the design description, all twelve bench runs on the RTL, mutants and coverage,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
