@@ -73,9 +73,11 @@ the layers derated by 0.20 instead of 0.25 the first global route reaches zero o
 rounds in 1 h 17 min, against 22 rounds in 3 h 17 min (runs tile_route_9 and tile_route_8), and
 with setup repair kept from removing buffers (commit d9d79fe, after tile_route_8's repair removed
 one on read-data bit 55 and ended at -421.5 ps) the global route ends at -19.5 ps setup and
-+9.8 ps hold, with hold buffers at 8.35% of the top's area (estimates, run tile_route_9). Its
-detailed route, GDS and the own reports were running when these figures were written; the tile's
-sign-off run on it is still to come.
++9.8 ps hold, with hold buffers at 8.35% of the top's area (estimates, run tile_route_9). That
+database was lost with its build folder before its detailed route ended. Rebuilt from an empty
+folder, the tile repeated every figure up to the global route exactly (run tile_route_10); its
+detailed route, GDS, the own reports and the tile's sign-off run were running when these lines
+were written.
 
 The first routed tile's whole sign-off run (tile_route_4) passed 22 checks, among them bench,
 gatesim, equiv, rtl, routing, power (151.9 mW) and levels. Two of its failures were faults of the
@@ -101,8 +103,13 @@ Open, with the run that measured it:
   into the partitions (flow's extracted timing; -181.8 ps flat across the hierarchy, 4,237
   endpoints). The global route had these paths within 12.1 ps, and repair after the detailed
   route is not available (run port_eco_1), so the next step is a setup margin on these nets at
-  the global route's repair (run tile_route_6). The current flow's global route ends at -19.5 ps
-  (estimate, run tile_route_9); its routed and extracted figure is not yet measured.
+  the global route's repair (run tile_route_6). The likely cause is coupling: a wire between two
+  neighbours on adjacent tracks carries 1.3 to 1.8 times the platform's per-layer capacitance on
+  M4 to M7 (run rc_density_1), and a global route with those figures lost 176 ps on the worst
+  path after its first route (run tile_route_10), against the routed tile's 150 ps. The current
+  flow's global route ends at -19.5 ps (estimate, runs tile_route_9 and tile_route_10); its
+  routed and extracted figure, and the factor on the tile's own wires
+  (`make compare-paths-tile`), are not yet measured.
 - The partitions' core_clk pins at 346.2 to 367.5 ps against 310 ps. Three tree designs have
   missed it; the root at the north-edge mux is about 430 um from the farthest pins (runs
   tile_route_6, tile_clock_9).
