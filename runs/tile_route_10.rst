@@ -43,6 +43,10 @@ figure (global-route estimate, SS)              flow                  dense-trac
 wire length after the first route               4,005,126 um          4,024,587 um
 func setup WNS / TNS after the first route      -57.8 / -1,784.2 ps   -233.8 / -39,649.8 ps
 func hold WNS after the first route (FF)        -10.4 ps              -30.1 ps
+electrical repair                               71 buffers, 59 nets   511 buffers, 293 nets
+setup repair: iterations                        535                   2,089
+setup repair: cells resized, buffers added      310, 8                1,677, 22
+func setup WNS / endpoints after setup repair   -18.7 ps, 2           -85.3 ps, 355
 ==============================================  ====================  ====================
 
 With every upper-layer wire counted as if it ran between two neighbours, the worst path loses
@@ -51,3 +55,11 @@ global route on the same write-data and read-data wires. This is consistent with
 neighbouring wires as the cause of that gap, but it is an upper bound: not every wire runs
 between two neighbours. The factor on the routed tile itself comes from
 ``make compare-paths-tile`` on this run's routed database.
+
+At the dense figures the setup repair began at -199.2 ps on 1,070 endpoints and levelled off at
+-85.3 ps (TNS -5,637.2 ps, 355 endpoints), with ``u_port7/cfg_wdata[1]`` the worst and the
+partitions' read-data pins next, mostly by resizing. So even if every upper-layer wire had
+neighbours on both sides, the repair would recover about 150 of the 234 ps, and the rest would
+need a change of structure (the register port's and read register's drivers nearer the far
+partitions, or spacing on the longest wires). The trial's hold repair, incremental route and
+reports were still running at this record's writing, and its database was not routed.
