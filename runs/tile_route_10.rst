@@ -63,3 +63,7 @@ neighbours on both sides, the repair would recover about 150 of the 234 ps, and 
 need a change of structure (the register port's and read register's drivers nearer the far
 partitions, or spacing on the longest wires). The trial's hold repair, incremental route and
 reports were still running at this record's writing, and its database was not routed.
+
+Note that the repair's log counted 2,089 iterations although the stage passes
+``-max_iterations 1200``, so that option does not bound the printed count as the stage's comment
+assumes. In the flow's own run the repair ended after 535, so the flow was not affected.
