@@ -57,3 +57,10 @@ port_route_5,sms_port,signoff,a7411bd,11.2,0,4.0,0,0,5727.4,,runs/port_route_5.r
 tile_route_11,sms_tile,cts,9d72a05,-11.9,-22.8,3.0,,,6994.4,,runs/tile_route_11.rst
 tile_route_11,sms_tile,global_route,9d72a05,-19.5,-56.8,9.8,0,,7041.3,,runs/tile_route_11.rst
 tile_route_11_mend,sms_tile,global_route,54b311d,-15.7,-24.6,10.0,0,,7056.1,,runs/tile_route_11.rst
+port_route_6,sms_port,signoff,b51b3e0,11.2,0,4.0,0,0,5727.4,,runs/port_route_6.rst
+tile_route_12,sms_tile,cts,b51b3e0,-11.9,-22.8,3.0,,,6994.4,,runs/tile_route_12.rst
+tile_route_12,sms_tile,global_route,b51b3e0,-15.7,-24.6,10.0,0,,7056.1,,runs/tile_route_12.rst
+tile_route_12,sms_tile,route,b51b3e0,-167.1,-68776.9,-5.5,0,0,7056.1,,runs/tile_route_12.rst
+tile_route_12_ra5,sms_tile,global_route,b51b3e0,-297.3,-78475.6,-24.4,7,,,,runs/tile_route_12.rst
+tile_route_12_plain,sms_tile,global_route,b51b3e0,-293.0,-91823.1,-78.0,0,,,,runs/tile_route_12.rst
+tile_route_12_plain_repair,sms_tile,global_route,b51b3e0,-112.7,-10555.6,,0,,,,runs/tile_route_12.rst

@@ -25,20 +25,20 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +11.2 ps signed off (port_route_5) | -164.7 ps routed and extracted in the flow (TNS -46,031.8 ps); flat across the hierarchy -181.8 ps (4,237 endpoints); sign-off's own figure not yet read (first routed tile: -380.0 ps) | port_route_3, tile_route_6, tile_route_4 |
-| hold at FF | slack >= 0 | +4.0 ps signed off; in shift it holds with either clock pin up to about 100 ps late | +2.1 ps func in the flow, +2.1 ps flat; flat in shift -84.3 ps inside the partitions (709 endpoints), -34.6 ps at SS (368), on the partition before its skew repair | port_route_3, tile_route_6 |
+| core clock, setup | 941 ps, slack >= 0 | +11.2 ps signed off (port_route_6) | -167.1 ps routed and extracted in the flow (TNS -68,776.9 ps), -15.7 ps at global route (estimate); flat across the hierarchy -182.4 ps (5,736 endpoints, TNS -332,815.7 ps); sign-off's own figure not yet read (first routed tile: -380.0 ps) | port_route_6, tile_route_12, tile_route_4 |
+| hold at FF | slack >= 0 | +4.0 ps signed off; in shift it holds with either clock pin up to about 100 ps late | -5.5 ps func in the flow (TNS -7.0 ps); flat: func -5.5 ps (3 top scan inputs), shift -32.2 ps in the top (208 endpoints), inside the partitions +12.7 ps in shift (-84.3 ps before their skew repair, tile_route_6) | port_route_3, tile_route_12 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
 | cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
 | outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 60.25% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.2 ps | flat 557.7 ps to the latest flop; partition pins 346.2 to 367.5 ps, 192.4 to 194.2 ps inside (func, SS); in shift 931.3 ps | port_route_3, tile_route_6 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 25.0 ps | 26.0 ps inside each partition; 282.3 ps across the hierarchy (func, SS, routed without the leaf delays); the top's registers 86.3 ps at global route with them (estimate) | port_route_3, tile_route_6, tile_route_9 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.4 ps, 15.8 ps | 114.7 to 119.4 ps inside the partitions; skew 32.6 to 67.3 ps in func, 82.8 to 105.3 ps in shift (SS) | port_route_3, tile_route_6 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.81% (func 4.04%, shift 1.77%) | 8.35% after the global route's repair with the leaf delays (estimate, the own area report not yet run on it); 6.72% routed without them (func 5.97%, shift 0.75%) | port_route_3, tile_route_9, tile_route_6 |
-| SLVT cells | <= 35% | 5.4% of cells | none | port_route_2, tile_route_6 |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.2 ps | flat 554.7 ps to the latest flop; partition pins 350.5 to 365.1 ps, 191.2 to 192.7 ps inside (func, SS); in shift 951.6 ps | port_route_3, tile_route_12 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 25.0 ps | 24.9 ps inside each partition; 224.2 ps across the hierarchy (func, SS, flat); the top's registers 84.9 ps (flow's routed report) | port_route_3, tile_route_12 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.4 ps, 15.8 ps | 113.9 to 121.1 ps inside the partitions; skew 65.0 to 73.3 ps in func, 92.2 to 120.4 ps in shift (SS); in shift each partition's port_clk pin 143.6 to 211.2 ps after its core_clk pin, against the 100 ps its repair allows | port_route_3, tile_route_12 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.81% (func 4.04%, shift 1.77%) | 8.31% routed (func 7.76%, shift 0.55%), own area report | port_route_3, tile_route_12 |
+| SLVT cells | <= 35% | 5.4% of cells | none | port_route_2, tile_route_12 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
-| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 11 iterations | check-floorplan-port, tile_route_6 |
-| global-route overflow | 0 | 0 | 0 after the first route (8 rounds, 1 h 17 min, layers derated by 0.20) and after every incremental route; 246 of the 258 regions left after five rounds were one scan_mode net across a partition row, which the flow now mends (tile_route_11); at 0.25, 22 rounds (3 h 17 min) with the leaf delays and 4 regions left after 25 without them | port_clock_1, tile_route_9, tile_route_8, tile_route_7, tile_route_11 |
+| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 10 iterations | check-floorplan-port, tile_route_12 |
+| global-route overflow | 0 | 0 | 0 after the first route (8 rounds, 66.5 min, layers derated by 0.20, 12 regions left after five rounds) and after every incremental route (tile_route_12); 246 of the 258 regions left after five rounds were one scan_mode net across a partition row, which the flow now mends (tile_route_11); at 0.25, 22 rounds (3 h 17 min) with the leaf delays | port_clock_1, tile_route_12, tile_route_11, tile_route_8 |
 | static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 6.15%, VSS 3.81% at the queue RAM (sign-off's ir check fails) | port_route_2, release_1, tile_route_4 |
 | mutants | 26 of 30 and 14 of 20 | own draw: 29 of 30 and 19 of 20 | 27 of 30 and 20 of 20 | signoff runs with mutants on 26 December (port_route_3, signoff-function) |
 | coverage | 90% lines and branches | 100% lines and branches | same bench | signoff-function, 25 December |
@@ -52,7 +52,8 @@ figures three times (runs release_1, release_2 and release_3, the last by `make 
 clean clone). Rebuilt with the shift repair for skew between its clock pins, it passed again
 (27 passed, run port_route_3), and once more, with the same figures, when it was rebuilt from an
 empty build folder (run port_route_4), and again with its detailed route on 14 threads in place
-of 8, which gave the same layout in 37 minutes against 50 (run port_route_5). What passes on every landing is the CI set below:
+of 8, which gave the same layout in 37 minutes against 50 (run port_route_5). Rebuilt once more from an empty build folder, it passed
+again with the same figures and the same layout (run port_route_6). What passes on every landing is the CI set below:
 the locked limits, the design description, all twelve bench runs on the RTL, mutants and coverage,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
@@ -71,26 +72,24 @@ The tile has since been rebuilt on the partition of run port_route_3, and the fl
 core tree's early leaves delay chains (run tile_clock_10), which brought the top's register spread
 from 239.1 to 97.8 ps at the tree stage and to 86.4 ps at global route (run tile_route_8). With
 the layers derated by 0.20 instead of 0.25 the first global route reaches zero overflow after 8
-rounds in 1 h 17 min, against 22 rounds in 3 h 17 min (runs tile_route_9 and tile_route_8), and
-with setup repair kept from removing buffers (commit d9d79fe, after tile_route_8's repair removed
-one on read-data bit 55 and ended at -421.5 ps) the global route ends at -19.5 ps setup and
-+9.8 ps hold, with hold buffers at 8.35% of the top's area (estimates, run tile_route_9). That
-database was lost with its build folder before its detailed route ended. Rebuilt from an empty
-folder, the tile repeated every figure up to the global route exactly (run tile_route_10), and
-that database was lost with its build folder too. Rebuilt once more (run tile_route_11), it
-repeated them again; its detailed route, GDS, the own reports and the tile's sign-off run were
-running when these lines were written.
+rounds, against 22 (runs tile_route_9 and tile_route_8), and setup repair is kept from removing
+buffers (commit d9d79fe, after tile_route_8's repair removed one on read-data bit 55 and ended at
+-421.5 ps). The databases of runs tile_route_9 to tile_route_11 were lost with their build folder
+before their detailed routes ended; each rebuild repeated the earlier figures exactly.
 
-Run tile_route_11 also timed each stage of the tile's flow. Placement takes 50 minutes (42.5 of
-them in global placement's 24 routability rounds), the trees 10 and the global route 90, of which
-the first route takes 78: its rounds take 20 minutes, and the rest goes into FastRoute's
-three-dimensional maze route after the rounds, which with resistance-aware layer assignment
-routes every net again. A whole-grid supply check of about 7 minutes now runs only at the grid
-stage, placement and the final stage. The same run found that 246 of the 258 regions over
-capacity after five rounds belonged to one three-pin scan_mode net chained through the gaps
-beside u_port1, where no horizontal layer is free over the partition row; the row-crossing mend
-now takes nets of any pin count, and a trial global route with it ended at -15.7 ps setup against
--19.5 ps (estimates, run tile_route_11).
+Run tile_route_12, the fourth rebuild from an empty build folder and the first with the
+row-crossing mend for nets of any pin count (commit 54b311d), took the tile from synthesis to GDS
+in 3 h 55 min: placement 43 minutes, the trees 7, the global route 79 (its first route 66.5) and
+the detailed route 81 on 14 threads, clean after ten iterations. The global route ended at
+-15.7 ps setup and +10.0 ps hold, with hold buffers at 8.31% of the top's area (estimates). Routed
+and extracted, the flow's own timing reads -167.1 ps setup (TNS -68,776.9 ps) and -5.5 ps hold:
+the same drop of about 150 ps from the global route as in tile_route_6, on the write-data wires
+from the partitions into the banks, whose repeaters carry 1.4 to 1.7 times the load that the
+estimate gave them (`make compare-paths-tile`), while the tile's wires as a whole carry 1.14
+times the platform's per-layer capacitance (`make fit-rc-tile`). Trials from that run's tree
+database showed that the first global route's hour is the resistance-aware step, which runs only
+once the rounds have cleared the overflow: the plain route takes 23 minutes but leaves setup at
+-112.7 ps after the stage's repair, against -15.7 ps (run tile_route_12).
 
 The first routed tile's whole sign-off run (tile_route_4) passed 22 checks, among them bench,
 gatesim, equiv, rtl, routing, power (151.9 mW) and levels. Two of its failures were faults of the
@@ -99,7 +98,9 @@ resets into the partitions without a listed crossing scheme). A third is sign-of
 `wells` item counts only the tile's own tap cells and so lists the partitions' 1,024 row wells,
 whose taps lie in the partition's GDS. That item stays open as a `tool:` row, and
 `make check-wells-tile` (`scripts/check_wells.py`, with bad cases in CI) stands in for it: every
-n-well piece of the tile's GDS, the partitions' included, touches a tap.
+n-well piece of the tile's GDS, the partitions' included, touches a tap. Retried on the GDS of
+run tile_route_12, sign-off's item listed the same 1,024 wells, and `make check-wells-tile`
+passed again (4,102 n-well pieces, none without a tap).
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
@@ -112,35 +113,38 @@ limit's buffers, routability-driven placement (runs tile_route_5 and tile_place_
 
 Open, with the run that measured it:
 
-- Setup misses by 164.7 ps at SS on the write-data wires into the banks and the read-data wires
-  into the partitions (flow's extracted timing; -181.8 ps flat across the hierarchy, 4,237
-  endpoints). The global route had these paths within 12.1 ps, and repair after the detailed
-  route is not available (run port_eco_1), so the next step is a setup margin on these nets at
-  the global route's repair (run tile_route_6). The likely cause is coupling: a wire between two
-  neighbours on adjacent tracks carries 1.3 to 1.8 times the platform's per-layer capacitance on
-  M4 to M7 (run rc_density_1), and a global route with those figures lost 176 ps on the worst
-  path after its first route (run tile_route_10), against the routed tile's 150 ps. The current
-  flow's global route ends at -19.5 ps (estimate, runs tile_route_9 and tile_route_10); its
-  routed and extracted figure, and the factor on the tile's own wires
-  (`make compare-paths-tile`), are not yet measured.
-- A rebuild of both levels with both sign-off runs does not fit in one working session: the
-  partition takes about an hour, the tile's flow about 4 h 30 min to GDS (its detailed route
-  over 1 h 40 min on 14 threads), and the tile's sign-off run about 2 hours (run tile_route_11,
-  tile_route_4). Each of the last three sessions began with an empty build folder, so the tile
-  has no sign-off verdict on the current flow's database. The first global route's hour in the
-  three-dimensional maze route and the detailed route are the largest items.
-- The partitions' core_clk pins at 346.2 to 367.5 ps against 310 ps. Three tree designs have
-  missed it; the root at the north-edge mux is about 430 um from the farthest pins (runs
-  tile_route_6, tile_clock_9).
-- core_clk spread across the hierarchy of 282.3 ps against 100 ps, from the top's gated bank and
-  read-register branches (run tile_route_6). The flow now delays the early leaves: the top's
-  registers spread 86.3 ps at global route (run tile_route_9), not yet measured routed or flat.
-- In shift, hold misses of up to 84.3 ps at FF inside the partitions flat (709 endpoints,
-  run tile_route_6), because the tile delivers core_clk up to about 90 ps after port_clk and the
-  partition's shift repair allowed no skew between its pins (3.8 ps, run port_skew_1). The
-  partition now repairs shift hold with either pin 100 ps late and holds it up to about 100 ps
-  (run port_route_3), and the tile's clock report checks that skew; the tile is being rebuilt on
-  that partition and has not been measured on it.
+- Setup misses by 167.1 ps at SS on the write-data wires from the partitions into the banks and
+  the read-data wires into the partitions (flow's extracted timing; -182.4 ps flat across the
+  hierarchy, 5,736 endpoints), against -15.7 ps at the global route (run tile_route_12). Timed
+  again on the global route's estimate, the worst paths lose 167 to 214 ps, half in the cells:
+  their repeaters carry 1.4 to 1.7 times the estimated load, while the tile's wires as a whole
+  carry 1.14 times the platform's per-layer capacitance and about 0.04 fF a via (`make
+  compare-paths-tile`, `make fit-rc-tile`). The gap thus sits on the dense write-data buses, as
+  coupling between neighbouring tracks would give (1.3 to 1.8 times on M4 to M7, run
+  rc_density_1); a global route at those figures ended its repair at -85.3 ps (estimate, run
+  tile_route_10). Repair after the detailed route is not available (run port_eco_1). Next: wider
+  spacing or a non-default rule on those buses, judged against the routed figures of
+  tile_route_12.
+- A rebuild of both levels with the tile's sign-off run does not fit in one working session: the
+  partition takes about 45 minutes, the tile 3 h 55 min to GDS, and the tile's sign-off run about
+  2 hours (runs port_route_6, tile_route_12, tile_route_4). Each of the last four sessions began
+  with an empty build folder, so the tile has no whole sign-off run on the current flow's
+  database. The first global route's hour is the resistance-aware step, worth about 100 ps of
+  setup after repair (run tile_route_12), and stays. The partition's views could be committed
+  and checked by sign-off's `rebuilt` item, so that the tile need not wait for the partition.
+- The partitions' core_clk pins at 350.5 to 365.1 ps against 310 ps (flat, SS). Three tree
+  designs have missed it; the root at the north-edge mux is about 430 um from the farthest pins
+  (runs tile_route_12, tile_clock_9).
+- core_clk spread across the hierarchy of 224.2 ps against 100 ps (flat, SS; 282.3 ps before the
+  early leaves got delay chains, run tile_route_6). The top's own registers spread 84.9 ps and the
+  memories' clock pins lie at 330.5 to 533.9 ps (run tile_route_12).
+- In shift the top misses hold by 32.2 ps at FF on 208 endpoints of its own (flat; the global
+  route repairs func hold only), and setup by 94.4 ps at SS on `core_rst_n` into `u_port7`'s
+  reset synchronizer; the tile delivers each partition's port_clk 143.6 to 211.2 ps after its
+  core_clk in shift, against the 100 ps that the partition's repair allows, although hold inside
+  the partitions now holds (+12.7 ps at FF, against -84.3 ps before that repair) (run
+  tile_route_12).
+- Routed hold in func misses by 5.5 ps at FF on three scan inputs of the top (run tile_route_12).
 - 294 markers of the M4 spacing rule at the memories' west edges, where the kit's abstract puts
   each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
   Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
