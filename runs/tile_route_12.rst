@@ -227,6 +227,11 @@ global route repairs func hold alone.
 ``make area-report-tile`` passes: hold buffers 8,041, 8.31% of the top's 7,056.1 um2 (func 7.76%,
 shift 0.55%, limit 10%), no SLVT cell. ``make check-wells-tile`` passes: 4,102 n-well pieces, each
 touching one of 28,783 taps.
+``make scan-shift-tile`` passes: all 18 chains of the tile shift through its final netlist with the
+partitions' final netlists (``scan shift sms_tile: 18 passed, 0 failed``). ``make
+reset-unknowns-tile`` and the partition's own clock and area reports were not run on these
+databases: the chain that was to run them was stopped when the sign-off run ran out of memory
+(below), and there was no time left in the session to run them again.
 
 Sign-off, groups alone
 ----------------------
