@@ -1,12 +1,15 @@
 // Asynchronous FIFO with Gray-coded pointers and two-flop pointer synchronizers. The storage is
 // written on the write clock and read through a mux on the read clock, so the read data is held
-// data that read_valid qualifies from the synchronized write pointer. Both ends must be reset
-// together, because neither pointer follows the other through a reset.
+// data that read_valid qualifies from the synchronized write pointer. The storage has no reset: a
+// word changes only when the write end writes it, so a word that the read end may still take stays
+// stable through a reset of either end. Both ends must be reset together, because neither pointer
+// follows the other through a reset.
 module sms_async_fifo #(
   parameter int WIDTH = 65,
   parameter int DEPTH = 8
 ) (
   input  logic write_clk,
+  input  logic scan_mode,
   input  logic write_reset_n,
   input  logic write_enable,
   input  logic [WIDTH-1:0] write_data,
@@ -17,6 +20,38 @@ module sms_async_fifo #(
   output logic read_valid,
   output logic [WIDTH-1:0] read_data
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state_write;
+  logic checks_on_write;
+
+  always @(posedge write_clk) begin
+    if (scan_mode) begin
+      test_state_write <= 1'b1;
+    end else if (!write_reset_n) begin
+      test_state_write <= 1'b0;
+    end
+  end
+
+  assign checks_on_write = write_reset_n && !scan_mode && test_state_write !== 1'b1;
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state_read;
+  logic checks_on_read;
+
+  always @(posedge read_clk) begin
+    if (scan_mode) begin
+      test_state_read <= 1'b1;
+    end else if (!read_reset_n) begin
+      test_state_read <= 1'b0;
+    end
+  end
+
+  assign checks_on_read = read_reset_n && !scan_mode && test_state_read !== 1'b1;
 
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
@@ -45,12 +80,10 @@ module sms_async_fifo #(
     end
   end
 
-  // Storage
+  // Storage: held data, written only out of reset and never cleared
   always_ff @(posedge write_clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (!write_reset_n) begin
-        storage[entry] <= '0;
-      end else if (write_enable && write_binary[INDEX_BITS-1:0] == INDEX_BITS'(entry)) begin
+      if (write_reset_n && write_enable && write_binary[INDEX_BITS-1:0] == INDEX_BITS'(entry)) begin
         storage[entry] <= write_data;
       end
     end
@@ -95,11 +128,11 @@ module sms_async_fifo #(
   assign read_data = storage[read_binary[INDEX_BITS-1:0]];
 
   // Overrun and underrun
-  assert property (@(posedge write_clk) disable iff (!write_reset_n)
+  assert property (@(posedge write_clk) disable iff (!checks_on_write)
     !(write_enable && write_full))
     else $error("sms_async_fifo: write while full");
 
-  assert property (@(posedge read_clk) disable iff (!read_reset_n)
+  assert property (@(posedge read_clk) disable iff (!checks_on_read)
     !(read_enable && !read_valid))
     else $error("sms_async_fifo: read while empty");
 

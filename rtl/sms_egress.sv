@@ -10,6 +10,7 @@ module sms_egress
   input  logic core_reset_n,
   input  logic crossing_reset_n,
   input  logic scan_en,
+  input  logic scan_mode,
   input  logic rd_valid,
   input  logic [CELL_BITS-1:0] rd_data,
   output logic rd_credit,
@@ -20,6 +21,22 @@ module sms_egress
   output logic cell_discarded,
   output logic [CREDIT_BITS-1:0] buffers_full
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge core_clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!core_reset_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = core_reset_n && !scan_mode && test_state !== 1'b1;
 
   localparam int BUFFER_INDEX_BITS = $clog2(CELL_BUFFERS);
   localparam logic [FLIT_INDEX_BITS-1:0] LAST_FLIT = FLIT_INDEX_BITS'(FLITS_PER_CELL - 1);
@@ -166,25 +183,25 @@ module sms_egress
       assign buffer_cell[buffer][word*FLIT_BITS +: FLIT_BITS] = buffer_word[buffer][word];
     end
 
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    assert property (@(posedge core_clk) disable iff (!checks_on)
       ($past(rd_valid) && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> buffer_cell[buffer] == $past(rd_data))
       else $error("sms_egress: buffer %0d did not capture rd_data at e4", buffer);
 
-    assert property (@(posedge core_clk) disable iff (!core_reset_n)
+    assert property (@(posedge core_clk) disable iff (!checks_on)
       !(capture && fill_pointer == BUFFER_INDEX_BITS'(buffer)) |=> $stable(buffer_cell[buffer]))
       else $error("sms_egress: buffer %0d changed outside its capture edge", buffer);
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     rd_valid |=> capture)
     else $error("sms_egress: rd_valid pin not registered");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     capture |-> $past(rd_valid))
     else $error("sms_egress: capture without rd_valid");
 
   // Never into a buffer that still holds an unsent cell
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     capture |-> !buffer_full[fill_pointer])
     else $error("sms_egress: cell captured into a full buffer");
 
@@ -199,32 +216,32 @@ module sms_egress
     end
   end
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     rd_credit |-> $past(free))
     else $error("sms_egress: rd_credit without a freed buffer");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     credit_balance >= 0)
     else $error("sms_egress: more credits returned than buffers filled");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     cell_sent |=> rd_credit)
     else $error("sms_egress: no rd_credit after the 16th flit entered the FIFO");
 
   // Flit register against the buffer ring
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     read_pointer == ((flit_valid && flit_last) ? drain_step : drain_pointer))
     else $error("sms_egress: read pointer out of step with the drain pointer");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     flit_valid |-> buffer_full[drain_pointer])
     else $error("sms_egress: flit held for a buffer already freed");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     !crossing_reset_n |=> !flit_valid)
     else $error("sms_egress: flit register kept through a port-side reset");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     !crossing_reset_n |-> !fifo_write)
     else $error("sms_egress: FIFO written during a port-side reset");
 

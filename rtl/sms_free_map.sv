@@ -7,6 +7,7 @@ module sms_free_map
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   input  logic allocate,
   input  logic [CELL_ADDR_BITS-1:0] allocate_cell,
   input  logic release_valid,
@@ -15,6 +16,22 @@ module sms_free_map
   output logic any_free,
   output logic [CELL_ADDR_BITS:0] free_count
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!rst_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n && !scan_mode && test_state !== 1'b1;
 
   logic [NUM_CELLS-1:0] free_bits;
   logic [NUM_CELLS-1:0] search_bits;
@@ -87,9 +104,9 @@ module sms_free_map
   // A cell is owned once: cleared only while free, freed only while allocated, and allocation and
   // release fall on edges of opposite parity
   always @(posedge clk) begin
-    assert (!rst_n || !allocate || free_bits[allocate_cell]);
-    assert (!rst_n || !release_valid || !free_bits[release_cell]);
-    assert (!rst_n || !(allocate && release_valid));
+    assert (!checks_on || !allocate || free_bits[allocate_cell]);
+    assert (!checks_on || !release_valid || !free_bits[release_cell]);
+    assert (!checks_on || !(allocate && release_valid));
   end
 
 endmodule

@@ -10,6 +10,7 @@ module sms_ingress
   input  logic core_reset_n,
   input  logic crossing_reset_n,
   input  logic scan_en,
+  input  logic scan_mode,
   input  logic fifo_valid,
   input  logic [FLIT_BITS:0] fifo_data,
   output logic fifo_read,
@@ -25,6 +26,22 @@ module sms_ingress
   output logic drop_no_buffer,
   output logic [CREDIT_BITS-1:0] buffers_held
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge core_clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!core_reset_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = core_reset_n && !scan_mode && test_state !== 1'b1;
 
   localparam int BUFFER_INDEX_BITS = $clog2(CELL_BUFFERS);
   localparam logic [FLIT_INDEX_BITS-1:0] LAST_FLIT = FLIT_INDEX_BITS'(FLITS_PER_CELL - 1);
@@ -215,11 +232,11 @@ module sms_ingress
   end
 
   // Grant only for a pending request, which holds until its grant
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     grant |-> wr_req)
     else $error("sms_ingress: wr_gnt without wr_req");
 
-  assert property (@(posedge core_clk) disable iff (!core_reset_n)
+  assert property (@(posedge core_clk) disable iff (!checks_on)
     (wr_req && !grant) |=> (wr_req && $stable(wr_data) && $stable(wr_dest)))
     else $error("sms_ingress: request changed before its grant");
 

@@ -120,6 +120,7 @@ module sms_port
     .WIDTH(FLIT_BITS + 1),
     .DEPTH(INGRESS_FIFO_DEPTH)
   ) u_ingress_fifo (
+    .scan_mode(scan_mode),
     .write_clk(port_clk),
     .write_reset_n(port_crossing_reset_n),
     .write_enable(ingress_write),
@@ -134,6 +135,7 @@ module sms_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   sms_ingress u_ingress (
+    .scan_mode(scan_mode),
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .crossing_reset_n(core_crossing_reset_n),
@@ -168,6 +170,7 @@ module sms_port
 
   // Egress
   sms_egress u_egress (
+    .scan_mode(scan_mode),
     .core_clk(core_clk),
     .core_reset_n(core_reset_n),
     .crossing_reset_n(core_crossing_reset_n),
@@ -187,6 +190,7 @@ module sms_port
     .WIDTH(FLIT_BITS + 1),
     .DEPTH(EGRESS_FIFO_DEPTH)
   ) u_egress_fifo (
+    .scan_mode(scan_mode),
     .write_clk(core_clk),
     .write_reset_n(core_crossing_reset_n),
     .write_enable(egress_write),

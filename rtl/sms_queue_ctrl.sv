@@ -8,6 +8,7 @@ module sms_queue_ctrl
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
   input  logic write_phase,
   input  logic write_load,
   input  logic write_commit,
@@ -19,6 +20,22 @@ module sms_queue_ctrl
   output logic [QUEUE_INDEX_BITS-1:0] write_row,
   output logic [NUM_PORTS-1:0][QUEUE_COUNT_BITS-1:0] queue_length
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!rst_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n && !scan_mode && test_state !== 1'b1;
 
   logic [NUM_PORTS-1:0][QUEUE_INDEX_BITS-1:0] head;
   logic [NUM_PORTS-1:0][QUEUE_INDEX_BITS-1:0] tail;
@@ -105,10 +122,10 @@ module sms_queue_ctrl
   // Counts stay within the queue
   always @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      assert (!rst_n || (reserved[o] <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
-      assert (!rst_n || (readable[o] <= reserved[o]));
-      assert (!rst_n || !(reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
-      assert (!rst_n || !(read_grant[o] && readable[o] == '0));
+      assert (!checks_on || (reserved[o] <= QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+      assert (!checks_on || (readable[o] <= reserved[o]));
+      assert (!checks_on || !(reserved_increment[o] && reserved[o] == QUEUE_COUNT_BITS'(QUEUE_DEPTH)));
+      assert (!checks_on || !(read_grant[o] && readable[o] == '0));
     end
   end
 

@@ -3,6 +3,8 @@ module sms_queue_ram
   import sms_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
+  input  logic scan_mode,
   input  logic write_enable,
   input  logic [QUEUE_INDEX_BITS-1:0] write_row,
   input  logic [PORT_BITS-1:0] write_lane,
@@ -12,6 +14,22 @@ module sms_queue_ram
   input  logic [PORT_BITS-1:0] read_lane,
   output logic [CELL_ADDR_BITS-1:0] read_cell
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!rst_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n && !scan_mode && test_state !== 1'b1;
 
   logic [NUM_PORTS*CELL_ADDR_BITS-1:0] write_mask;
   logic [NUM_PORTS*CELL_ADDR_BITS-1:0] read_word;
@@ -35,7 +53,7 @@ module sms_queue_ram
 
   // Writes on even edges and reads on odd ones never meet
   always @(posedge clk) begin
-    assert (!(write_enable && read_enable));
+    assert (!checks_on || !(write_enable && read_enable));
   end
 
 endmodule

@@ -3,7 +3,10 @@
 // the fields and the read data crossing as held data. The core side runs one access per request:
 // a strobe to one partition with the fixed latency of the configuration bus, or a read of the
 // tile registers. Its handshake flops are reset by cfg_rst_n, so an access that meets a core reset
-// is abandoned and started again once the core reset has ended.
+// is abandoned and started again once the core reset has ended. The held fields and the response
+// have no reset: each side's reset reaches it at a different time, so a held word that one side
+// cleared could still be taken by the other. The request fields change only at a request's first
+// cfg_clk edge and the response only when an access completes.
 module sms_reg_port
   import sms_pkg::*;
 (
@@ -19,6 +22,7 @@ module sms_reg_port
   input  logic clk,
   input  logic handshake_rst_n,
   input  logic rst_n,
+  input  logic scan_mode,
   output logic [NUM_PORTS-1:0] port_sel,
   output logic bus_write,
   output logic [PORT_CFG_ADDR_BITS-1:0] bus_addr,
@@ -30,6 +34,22 @@ module sms_reg_port
   input  logic [NUM_PORTS-1:0][CREDIT_BITS-1:0] credits,
   input  logic [NUM_PORTS-1:0] drop_queue
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!handshake_rst_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = handshake_rst_n && !scan_mode && test_state !== 1'b1;
 
   localparam logic [1:0] LAST_STEP = 2'd3;
   localparam logic [1:0] CAPTURE_STEP = 2'd2;
@@ -60,22 +80,23 @@ module sms_reg_port
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_wdata <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       request <= cfg_req;
-      if (cfg_req && !request) begin
-        request_write <= cfg_write;
-        request_addr <= cfg_addr;
-        request_wdata <= cfg_wdata;
-      end
       cfg_ack <= acknowledge_seen;
       if (acknowledge_seen && !cfg_ack) begin
         cfg_rdata <= response;
       end
+    end
+  end
+
+  // Request fields, held data for the core side, loaded out of reset only
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && cfg_req && !request) begin
+      request_write <= cfg_write;
+      request_addr <= cfg_addr;
+      request_wdata <= cfg_wdata;
     end
   end
 
@@ -108,7 +129,6 @@ module sms_reg_port
       bus_write <= 1'b0;
       bus_addr <= '0;
       bus_wdata <= '0;
-      response <= '0;
     end else begin
       port_sel <= '0;
       if (start) begin
@@ -128,13 +148,20 @@ module sms_reg_port
       end else if (busy && step == LAST_STEP) begin
         busy <= 1'b0;
         acknowledge <= 1'b1;
-        response <= bus_write ? '0 : read_value;
       end else if (busy) begin
         step <= step + 1'b1;
       end
       if (acknowledge && !request_seen) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Response, held data for the cfg_clk side, which takes it once the acknowledge has crossed.
+  // It changes only when an access completes, never at a reset.
+  always_ff @(posedge clk) begin
+    if (handshake_rst_n && !start && rst_n && busy && step == LAST_STEP) begin
+      response <= bus_write ? '0 : read_value;
     end
   end
 
@@ -199,8 +226,8 @@ module sms_reg_port
 
   // One strobe per access, and only while the core is out of reset
   always @(posedge clk) begin
-    assert (!handshake_rst_n || ((port_sel & (port_sel - 1'b1)) == '0));
-    assert (!handshake_rst_n || (port_sel == '0) || $past(rst_n));
+    assert (!checks_on || ((port_sel & (port_sel - 1'b1)) == '0));
+    assert (!checks_on || (port_sel == '0) || $past(rst_n));
   end
 
 endmodule

@@ -9,6 +9,7 @@ module sms_slot_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_mode,
 
   input  logic [NUM_PORTS-1:0] write_request,
   input  logic [NUM_PORTS-1:0][PORT_BITS-1:0] write_dest,
@@ -38,6 +39,22 @@ module sms_slot_arbiter
 
   output logic [NUM_PORTS-1:0][CREDIT_BITS-1:0] credits
 );
+
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge clk) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!rst_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = rst_n && !scan_mode && test_state !== 1'b1;
 
   // Ports above the lowest set bit
   function automatic logic [NUM_PORTS-1:0] above(input logic [NUM_PORTS-1:0] port);
@@ -232,9 +249,9 @@ module sms_slot_arbiter
 
   // Slot rules
   always @(posedge clk) begin
-    assert (!rst_n || ((write_grant & $past(write_grant, 2)) == '0));
-    assert (!rst_n || (write_grant == '0) || write_phase);
-    assert (!rst_n || (read_grant == '0) || !write_phase);
+    assert (!checks_on || ((write_grant & $past(write_grant, 2)) == '0));
+    assert (!checks_on || (write_grant == '0) || write_phase);
+    assert (!checks_on || (read_grant == '0) || !write_phase);
   end
 
   // An eligible port waits at most seven slots of its kind, so it is granted within 16 cycles
@@ -245,10 +262,10 @@ module sms_slot_arbiter
   assign read_waiting = read_eligible & ~read_grant;
 
   always @(posedge clk) begin
-    assert (!rst_n || (write_waiting & $past(write_waiting, 2) & $past(write_waiting, 4) & $past(write_waiting, 6)
+    assert (!checks_on || (write_waiting & $past(write_waiting, 2) & $past(write_waiting, 4) & $past(write_waiting, 6)
                        & $past(write_waiting, 8) & $past(write_waiting, 10) & $past(write_waiting, 12)
                        & $past(write_waiting, 14)) == '0);
-    assert (!rst_n || (read_waiting & $past(read_waiting, 2) & $past(read_waiting, 4) & $past(read_waiting, 6)
+    assert (!checks_on || (read_waiting & $past(read_waiting, 2) & $past(read_waiting, 4) & $past(read_waiting, 6)
                        & $past(read_waiting, 8) & $past(read_waiting, 10) & $past(read_waiting, 12)
                        & $past(read_waiting, 14)) == '0);
   end
@@ -256,8 +273,8 @@ module sms_slot_arbiter
   // Credits stay between 0 and CELL_BUFFERS
   always @(posedge clk) begin
     for (int o = 0; o < NUM_PORTS; o++) begin
-      assert (!rst_n || !(read_grant[o] && credit_count[o] == '0));
-      assert (!rst_n || !(credit_return[o] && !read_grant[o] && credit_count[o] == CREDIT_BITS'(CELL_BUFFERS)));
+      assert (!checks_on || !(read_grant[o] && credit_count[o] == '0));
+      assert (!checks_on || !(credit_return[o] && !read_grant[o] && credit_count[o] == CREDIT_BITS'(CELL_BUFFERS)));
     end
   end
 

@@ -242,6 +242,22 @@ module sms_tile
     .clk_out(port_clock[7])
   );
 
+  // The assertions check functional operation: they are off in test mode (scan_mode = 1) and
+  // after it until the domain's reset has been taken, since shift leaves every flop undefined.
+  // The flag below drives nothing but the assertions, so synthesis removes it.
+  logic test_state;
+  logic checks_on;
+
+  always @(posedge core_clock) begin
+    if (scan_mode) begin
+      test_state <= 1'b1;
+    end else if (!core_reset_n) begin
+      test_state <= 1'b0;
+    end
+  end
+
+  assign checks_on = core_reset_n && !scan_mode && test_state !== 1'b1;
+
   // Resets of the top
   sms_reset_sync u_core_reset_sync (
     .clk(core_clock),
@@ -644,6 +660,7 @@ module sms_tile
   end
 
   sms_slot_arbiter u_slot_arbiter (
+    .scan_mode(scan_mode),
     .clk(core_clock),
     .rst_n(core_reset_n),
     .write_request(write_request),
@@ -673,6 +690,7 @@ module sms_tile
   );
 
   sms_free_map u_free_map (
+    .scan_mode(scan_mode),
     .clk(core_clock),
     .rst_n(core_reset_n),
     .allocate(write_load),
@@ -685,6 +703,7 @@ module sms_tile
   );
 
   sms_queue_ctrl u_queue_ctrl (
+    .scan_mode(scan_mode),
     .clk(core_clock),
     .rst_n(core_reset_n),
     .write_phase(write_phase),
@@ -700,6 +719,8 @@ module sms_tile
   );
 
   sms_queue_ram u_queue_ram (
+    .scan_mode(scan_mode),
+    .rst_n(core_reset_n),
     .clk(core_clock),
     .write_enable(write_commit),
     .write_row(write_row),
@@ -735,9 +756,9 @@ module sms_tile
 
     // Write grant to bank write at exactly 2 edges, writes on even and reads on odd edges
     always @(posedge core_clock) begin
-      assert (!core_reset_n || ((u_bank.chip_enable && u_bank.write_enable) == $past(write_allocate, 2)));
-      assert (!core_reset_n || !u_bank.write_enable || (u_bank.address == $past(free_cell, 2)));
-      assert (!core_reset_n || !u_bank.chip_enable || (u_bank.write_enable == write_phase));
+      assert (!checks_on || ((u_bank.chip_enable && u_bank.write_enable) == $past(write_allocate, 2)));
+      assert (!checks_on || !u_bank.write_enable || (u_bank.address == $past(free_cell, 2)));
+      assert (!checks_on || !u_bank.chip_enable || (u_bank.write_enable == write_phase));
     end
   end
 
@@ -754,6 +775,7 @@ module sms_tile
   );
 
   sms_reg_port u_reg_port (
+    .scan_mode(scan_mode),
     .cfg_clk(cfg_clock),
     .cfg_rst_n(cfg_reset_n),
     .cfg_req(cfg_req),
@@ -779,7 +801,7 @@ module sms_tile
   // Read grant to the rd_valid pin flop in exactly 2 edges. The flop is set at e2, so it is
   // sampled one edge later.
   always @(posedge core_clock) begin
-    assert (!core_reset_n || (rd_valid == $past(read_grant, 3)));
+    assert (!checks_on || (rd_valid == $past(read_grant, 3)));
   end
 
 endmodule
