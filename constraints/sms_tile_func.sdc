@@ -26,8 +26,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
 
 # Outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+# write_timing_model counts a clock port's driving cell into every arc, so the tile's timing views
+# are written with abstract_views set and no driving cell on the clocks.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists abstract_views] || !$abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+}
 set_load 5 [all_outputs]
 
 # Transition limit at the top of the cells' delay tables, which sign-off's electrical check also
@@ -105,8 +109,11 @@ if {[llength $lockup_outputs] > 0} {
 
 # Asynchronous resets. Each enters a two-flop reset synchronizer in every domain that it clears,
 # at the tile and inside the partitions. One core period, the fastest clock that samples any of
-# them, keeps every synchronizer of a reset within one cycle of the others, which the minimum
-# assertion lengths of the specification assume.
+# them, bounds each raw path, which the minimum assertion lengths of the specification assume.
+# That bounds each path, not their spread. The register port relies on every core_clk
+# synchronizer of core_rst_n seeing it within one edge of the others, so the spread of their
+# sampling points, clock arrival included, must stay below one period less the first stage's
+# setup and hold window. make check-reset-spread measures it on the routed tile.
 set resets [get_ports {core_rst_n port*_rst_n cfg_rst_n}]
 set_max_delay -ignore_clock_latency 941 -from $resets
 # Reset synchronizers sample asynchronously, so no hold check applies.

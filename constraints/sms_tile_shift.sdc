@@ -12,8 +12,12 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Outside drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+# write_timing_model counts a clock port's driving cell into every arc, so the tile's timing views
+# are written with abstract_views set and no driving cell on the clocks.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists abstract_views] || !$abstract_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports *_clk]
+}
 set_load 5 [all_outputs]
 
 # Transition limit at the top of the cells' delay tables, which sign-off's electrical check also

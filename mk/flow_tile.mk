@@ -43,9 +43,10 @@ define tile_openroad
 	$(TILE_ENV) $(1) -no_init -exit $(2) > $(3) 2>&1 || { grep -v STA-1212 $(3) | tail -20; exit 1; }
 endef
 
-# Synthesis, with the partitions and SRAMs as black boxes
+# Synthesis, with the partitions and SRAMs as black boxes. It reads only the file list of
+# design.json, so the bench's entries there do not rebuild the tile.
 $(TILE_BUILD)/synth.inputs: $(TILE_PORT_LEF) tile-force
-	$(call tile_hash_inputs,$(TILE_RTL) design.json flow/common/synth.tcl flow/common/abc_speed.script $(TILE_COMMON) $(TILE_PORT_VIEWS),yosys -V)
+	$(call tile_hash_inputs,$(TILE_RTL) flow/common/synth.tcl flow/common/abc_speed.script $(TILE_COMMON) $(TILE_PORT_VIEWS),yosys -V; jq -c .files design.json)
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
 	$(TILE_ENV) yosys -q -c flow/common/synth.tcl -l $(TILE_BUILD)/synth.log
