@@ -204,3 +204,36 @@ early-tile: $(TILE_EARLY)
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# Hand-off views of the routed tile: its abstract LEF with the slow functional model, and a
+# Liberty model for each mode at SS and FF
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_LIBS := $(foreach mode,func shift,$(foreach corner,SS FF,$(TILE_ABSTRACT)/$(TILE)_$(mode)_$(corner).lib))
+
+.PHONY: abstract-tile handoff-tile
+abstract-tile: $(TILE_ABSTRACT)/$(TILE).lef $(TILE_LIBS)
+
+$(TILE_BUILD)/abstract.inputs: $(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/final.odb $(TILE_BUILD)/final.spef flow/$(TILE)/abstract.tcl constraints/$(TILE)_func.sdc constraints/$(TILE)_shift.sdc /opt/signoff/sdc.tcl $(TILE_STAGE) $(wildcard $(BUILD)/sms_port/abstract/sms_port_*.lib),openroad -version)
+
+$(TILE_ABSTRACT)/$(TILE)_%.lib: $(TILE_BUILD)/abstract.inputs
+	@mkdir -p $(@D)
+	$(call tile_openroad,ABSTRACT_MODE=$(word 1,$(subst _, ,$*)) ABSTRACT_CORNER=$(word 2,$(subst _, ,$*)) openroad,flow/$(TILE)/abstract.tcl,$(TILE_ABSTRACT)/$*.log)
+
+$(TILE_ABSTRACT)/$(TILE).lef: $(TILE_ABSTRACT)/$(TILE)_func_SS.lib
+	@test -f $@
+
+# Every hand-off view of both levels, each file present and not empty
+TILE_HANDOFF := $(TILE_BUILD)/final.gds $(TILE_ABSTRACT)/$(TILE).lef $(TILE_LIBS) $(TILE_BUILD)/final.v \
+  $(TILE_BUILD)/final.spef constraints/$(TILE)_func.sdc constraints/$(TILE)_shift.sdc
+PORT_HANDOFF := $(BUILD)/sms_port/final.gds $(BUILD)/sms_port/abstract/sms_port.lef \
+  $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/sms_port/abstract/sms_port_$(mode)_$(corner).lib)) \
+  $(BUILD)/sms_port/final.v $(BUILD)/sms_port/final.spef constraints/sms_port_func.sdc constraints/sms_port_shift.sdc
+
+handoff-tile: abstract-tile
+	@missing=0; \
+	for view in $(TILE_HANDOFF) $(PORT_HANDOFF); do \
+	  if [ -s $$view ]; then echo "view $$view"; else echo "FAIL view $$view is missing or empty"; missing=$$((missing + 1)); fi; \
+	done; \
+	echo "hand-off views: $$missing missing"; \
+	[ $$missing -eq 0 ]
