@@ -11,3 +11,8 @@ flat-timing-port:
 
 flat-timing-selftest:
 	$(FLAT_TIMING) --selftest tests/cases/flat --out $(BUILD)/flat/selftest
+
+# Spread of the core_rst_n synchronizers' sampling points on the routed tile, in func at SS and FF
+.PHONY: check-reset-spread
+check-reset-spread:
+	$(FLAT_TIMING) --level sms_tile --modes func --check reset_spread --out $(BUILD)/flat/reset_spread

@@ -13,6 +13,7 @@ port_netlist=build/sms_port/final.v
 port_spef=build/sms_port/final.spef
 development=0
 selftest=
+check=
 threads=4
 
 while [ $# -gt 0 ]; do
@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
     --port-netlist) port_netlist=$2; shift ;;
     --port-spef) port_spef=$2; shift ;;
     --development) development=1 ;;
+    --check) check=$2; shift ;;
     --selftest) selftest=$2; shift ;;
     *) echo "flat_timing: unknown argument $1"; exit 2 ;;
   esac
@@ -50,7 +52,7 @@ run_selftest() {
     mkdir -p "$work/constraints"
     cp constraints/*.sdc "$work/constraints/"
     local case_level=sms_port case_mode=func case_corner=SS expect= should_pass=0 problem=
-    local case_port_spef=$port_spef case_top_netlist=$top_netlist replace= by=
+    local case_port_spef=$port_spef case_top_netlist=$top_netlist replace= by= case_check=
     while read -r key value; do
       case $key in
         ''|'#'*) ;;
@@ -61,6 +63,7 @@ run_selftest() {
         by) by=$value ;;
         expect) expect=$value ;;
         pass) should_pass=1 ;;
+        check) case_check=$value ;;
         port_spef)
           case $value in
             missing) case_port_spef=$work/missing.spef ;;
@@ -91,7 +94,7 @@ run_selftest() {
     if [ -z "$problem" ]; then
       "$0" --level "$case_level" --out "$work/run" --modes "$case_mode" --corners "$case_corner" \
         --constraints "$work/constraints" --top-netlist "$case_top_netlist" --top-spef "$top_spef" \
-        --port-netlist "$port_netlist" --port-spef "$case_port_spef" > "$work/output.txt" 2>&1
+        --port-netlist "$port_netlist" --port-spef "$case_port_spef" ${case_check:+--check "$case_check"} > "$work/output.txt" 2>&1
       local code=$?
       if [ "$should_pass" = 1 ]; then
         [ $code = 0 ] || problem="exit $code, expected a pass"
@@ -159,7 +162,7 @@ for mode in $modes; do
       FLAT_SDC=$constraints/${level}_$mode.sdc FLAT_PORT_NETLIST=$port_netlist FLAT_PORT_SPEF=$port_spef \
       FLAT_EXTRA_SDC=$([ "$level" = sms_tile ] && [ -e "$constraints/${level}_${mode}_flat.sdc" ] && echo "$constraints/${level}_${mode}_flat.sdc") \
       FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$([ "$development" = 1 ] || echo "$top_spef") \
-      FLAT_DEVELOPMENT=$development \
+      FLAT_DEVELOPMENT=$development FLAT_CHECK=$check \
       sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$session/log" 2>&1
     code=$?
     grep -Ei 'error|warning' "$session/log" | grep -Ev "$allowed" | grep -v '^flat_timing: ' > "$session/messages.txt"
@@ -174,7 +177,7 @@ for mode in $modes; do
       failed=1
     fi
     if [ -f "$session/summary.txt" ]; then
-      grep -E '^(setup|hold)_(wns|tns)_ps|^unannotated' "$session/summary.txt" | tr '\n' ' '
+      grep -E '^(setup|hold)_(wns|tns)_ps|^unannotated|^reset_spread' "$session/summary.txt" | tr '\n' ' '
       echo
     fi
     echo "--- $level $mode $corner in $(( $(date +%s) - start )) s"
@@ -195,4 +198,8 @@ if [ $failed != 0 ]; then
   echo "flat_timing: FAIL $level, see $out/summary.txt"
   exit 1
 fi
-echo "flat_timing: PASS $level, every setup and hold slack met, figures in $out/summary.txt"
+if [ "$check" = reset_spread ]; then
+  echo "flat_timing: PASS $level, the core_rst_n synchronizers' spread below its limit, figures in $out/summary.txt"
+else
+  echo "flat_timing: PASS $level, every setup and hold slack met, figures in $out/summary.txt"
+fi

@@ -225,6 +225,84 @@ if {[llength $missing] > 0} {
   problem "[llength $missing] drivers with loads lack parasitics, the first: [lindex $missing 0]; see $out_dir/annotation.txt"
 }
 
+# Spread of the core_rst_n synchronizers (FLAT_CHECK=reset_spread), in place of the slack reports.
+# The register port relies on every core_clk synchronizer of core_rst_n taking it within one
+# edge of the others, so the spread of their sampling points, clock arrival included, must stay
+# below one period less the first stage's setup and hold window. The SDC bounds each raw path
+# only and has no hold check on it, so this session gives the reset an input delay of 0 on
+# core_clk and takes out its hold exception, and holds the port resets released, so that the
+# timer propagates early and late arrivals of core_rst_n alone.
+set check [expr {[info exists ::env(FLAT_CHECK)] ? $::env(FLAT_CHECK) : ""}]
+if {$check eq "reset_spread"} {
+  if {$mode ne "func"} {
+    stop "the reset spread is a functional-mode check, not $mode"
+  }
+  set resets [get_ports -quiet core_rst_n]
+  if {[llength $resets] != 1} {
+    stop "no core_rst_n port"
+  }
+  unset_path_exceptions -hold -from [get_ports *_rst_n]
+  set_case_analysis 1 [get_ports port*_rst_n]
+  set_input_delay 0 -clock core_clk $resets
+
+  set stage_names {u_core_reset_sync.stage1_reg u_core_crossing_reset_sync.stage1_reg}
+  if {$level eq "sms_tile"} {
+    set stage_names {u_core_reset_sync.stage1_reg}
+    foreach instance $partitions {
+      lappend stage_names $instance/u_core_reset_sync.stage1_reg $instance/u_core_crossing_reset_sync.stage1_reg
+    }
+  }
+  set period [sta::time_sta_ui [[sta::find_clock core_clk] period]]
+  set rows {}
+  set latest ""
+  set earliest ""
+  set window 0.0
+  foreach name $stage_names {
+    set pin [get_pins -quiet $name/D]
+    if {[llength $pin] != 1} {
+      stop "no synchronizer first stage $name"
+    }
+    set late [find_timing_paths -from $resets -to $pin -path_delay max]
+    set early [find_timing_paths -from $resets -to $pin -path_delay min]
+    if {[llength $late] != 1 || [llength $early] != 1 || ![$early is_check]} {
+      stop "no early and late path from core_rst_n to $name"
+    }
+    # Offsets of the sampling point: data arrival less clock arrival, at both ends of its range
+    set setup [sta::time_sta_ui [$late margin]]
+    set hold [sta::time_sta_ui [$early margin]]
+    set high [expr {[sta::time_sta_ui [$late data_arrival_time]] - [sta::time_sta_ui [$late target_clk_delay]]}]
+    set low [expr {[sta::time_sta_ui [$early data_arrival_time]] - [sta::time_sta_ui [$early target_clk_delay]]}]
+    lappend rows [format "%s %.1f %.1f %.1f %.1f" $name $low $high $setup $hold]
+    if {$latest eq "" || $high > [lindex $latest 1]} {
+      set latest [list $name $high]
+    }
+    if {$earliest eq "" || $low < [lindex $earliest 1]} {
+      set earliest [list $name $low]
+    }
+    set window [expr {max($window, $setup + $hold)}]
+  }
+  set spread [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+  set limit [expr {$period - $window}]
+  set stream [open $out_dir/reset_spread.txt w]
+  puts $stream "# first stage, sampling offset low and high, setup, hold (ps)"
+  puts $stream [join $rows \n]
+  close $stream
+  set line [format "reset_spread_ps %.1f limit_ps %.1f period_ps %.1f window_ps %.1f stages %d earliest %s latest %s" \
+    $spread $limit $period $window [llength $stage_names] [lindex $earliest 0] [lindex $latest 0]]
+  set stream [open $out_dir/summary.txt w]
+  puts $stream [join [list "level $level" "mode $mode" "corner $corner" $annotation_line $line] \n]
+  close $stream
+  puts "flat_timing: $line"
+  if {[llength $problems] > 0} {
+    stop "[llength $problems] problems, listed in $out_dir/annotation.txt"
+  }
+  if {$spread >= $limit} {
+    stop [format "reset spread %.1f ps, not below %.1f ps (one period less the window)" $spread $limit]
+  }
+  puts "flat_timing: $level $mode $corner clean"
+  exit 0
+}
+
 # Whole-design slack
 set fields {slew cap fanout}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
