@@ -6,7 +6,7 @@ through it and recomputing its budgets. Each finding below was shown with a fail
 plan and the interface specification now carry its fix. Findings 13 to 15 came from a second pass
 over the reset and clock-crossing rules. Finding 16 was found by reasoning while the reset rules
 were written down, and its fix is in the RTL and the interface specification. Finding 17 is a
-weakness of the RTL found by reasoning, and it is open. The runs named here are those of the
+weakness of the RTL found by reasoning, and its fix is in the RTL. The runs named here are those of the
 testbench (``+test=...``), and the assertions are SystemVerilog assertions inside the RTL modules
 named, because the testbench does not reach inside the design. Every testbench run is built with
 the assertions enabled. The table names what covers each finding, and the results are kept in the
@@ -190,19 +190,18 @@ run records.
        that 15 flits have been sent, and expects the flit without last and then the closing
        flit. The run's log lists the cut lengths it reached.
    * - 17
-     - The storage of a clock-crossing FIFO is cleared at its write end's reset, while the read
-       end can still read for about one cycle before its own reset is seen. On egress a flit of
-       data 0 without last is sent just before tx_valid falls. On ingress, only when a
-       synchronizer goes metastable, a cleared entry can add one RX_DROP_FRAMING count for a cell
-       cut by the reset.
-     - minor
-     - Open, not fixed. The egress flit is counted by the closing sequence, so the fragment is
-       still dropped as a framing error and the next cell arrives whole. The ingress case needs a
-       metastable synchronizer and costs at most one RX_DROP_FRAMING count for a cell that the
-       reset drops in any case. The interface specification states both.
-     - egress: ``+test=reset_core`` and ``+test=reset_sweep``, whose link receiver counts such a
-       flit in the cut fragment and expects the closing flits that follow from that count.
-       Ingress: not reachable in RTL simulation, which has no metastability, so not checked.
+     - The storage of a clock-crossing FIFO was cleared at its write end's reset, while the read
+       end could still read it until its own reset was seen. A port flop could then take a word
+       partly old and partly cleared, on egress a corrupted flit 16 with tx_last = 1 that closes a
+       well-framed cell, on ingress a mixed flit that completes a cell.
+     - serious
+     - Fixed in the RTL. The storage has no reset, so a word changes only when it is written, and
+       the read end takes only whole words before its own reset.
+     - The whitebox probe's FIFO word check (``make bench-probe``): every word of both FIFOs of
+       every partition is stable from its write until the later of its read and the read end's
+       reset, through the core and port resets in mid-traffic of ``+test=reset_core``,
+       ``+test=reset_port``, ``+test=reset_sweep`` and ``+test=reset_all``. It fails on the
+       earlier RTL.
 
 Some cases were checked and needed no change. The aggregate load of 425 Gb/s uses 78% of the
 544 Gb/s of slot capacity. The round trip of each clock-crossing FIFO fits in 8 entries at

@@ -761,7 +761,9 @@ core_rst_n, port<p>_rst_n and cfg_rst_n are active low and asynchronous. Each do
 passes both the assertion and the release of a reset through its own reset synchronizer (two flops)
 before any functional flop uses it, and the synchronizer's output is timed as ordinary data. Every
 functional flop has a synchronous reset, so every flop of one domain takes the reset at the same
-edge and leaves it at the same edge. This matters where flops depend on each other across a reset,
+edge and leaves it at the same edge. The exceptions are the held words that cross between clocks
+(the FIFO storage, and the register port's request fields and response), which have no reset,
+because the two sides' resets reach them at different times. This matters where flops depend on each other across a reset,
 such as the egress rd_credit flop and the buffer occupancy flops (a credit must be neither lost
 nor counted twice). Clock gates open while their domain is in reset, so that gated flops are
 cleared too. Every clock must run while its resets are asserted, and the minimum lengths below
@@ -790,22 +792,25 @@ earliest, which is the latest edge at which its own reset takes effect, and the 
 edge. A pointer therefore never faces a stale partner, and a reset of one domain cannot replay or
 overwrite FIFO entries.
 
-The FIFO storage is cleared with the write end, though, and the read end reads it through a mux
-as held data. Between the write end's reset and the read end's own, the read end can therefore
-take a cleared entry (data 0, last 0), at most one, or two if its reset synchronizer resolves late.
-On egress this shows as a flit with tx_data = 0 and tx_last = 0 just before tx_valid falls. The
-count of flits sent in the open cell includes it, so a fragment cut by a core reset is still
-closed as described under Framing flags across resets. On ingress the faster core end is in reset
-before it can take a cleared entry, unless a synchronizer resolves late, and the entry can then add
-one count to RX_DROP_FRAMING for a cell cut by the reset. Both are open weaknesses of the design,
-listed in the Design review.
+The FIFO storage has no reset, and the read end reads it through a mux as held data. A word
+changes only when the write end writes it, which it does only out of reset and only into an entry
+that its copy of the read pointer shows as free. A word that the read end can still take is
+therefore stable until the read end has taken it or is in reset itself, and between one end's reset
+and the other's the read end takes only whole words written before the reset. On egress the cell
+cut by a core reset ends with the last whole flit that the port end takes before its own reset,
+and the closing sequence under Framing flags across resets then closes it. On ingress the core end
+likewise takes only whole flits of the cut cell, which the assembler drops as described there.
 
-The top and each partition synchronize core_rst_n separately, so they can see it one core edge
-apart. Nothing is in flight across the boundary at that point, because a pulse sent by the side
-still running is ignored by the side in reset, and after a reset no request, read or credit exists
-until the queues and buffers fill again. The register port starts its first access after a core
-reset at the first edge after the top's release, and a partition registers that strobe one edge
-later, when its own release has been seen too.
+The top and each partition synchronize core_rst_n separately. The sampling points of all their
+core_clk synchronizers, clock arrival included, lie within one core period less the first stage's
+setup and hold window of each other, so they see the reset at most one core edge apart, also when a
+first stage goes metastable. Each raw reset path is bounded by one core period in the SDC, and the
+spread is measured on the routed tile by ``make check-reset-spread``. Nothing is in flight across
+the boundary at that point, because a pulse sent by the side still running is ignored by the side
+in reset, and after a reset no request, read or credit exists until the queues and buffers fill
+again. The register port starts its first access after a core reset at the first edge after the
+top's release, and a partition registers that strobe one edge later, when its own release has
+been seen too.
 
 No transfer is accepted while the logic behind it is in reset:
 

@@ -262,9 +262,9 @@ passed in signoff's gatesim check (24 of 24 items, the twelve runs on the synthe
 the routed netlist of run tile_route_4, 25 December). The bench now has twelve runs, the most that
 signoff takes.
 
-The bench runs with zero delay, so a synchronizer never goes metastable. The stale FIFO read in
-the cycle before the far end's reset (design review finding 17) can't occur on the ingress side
-in simulation and is not checked there.
+The bench runs with zero delay, so a synchronizer never goes metastable and a word taken in the
+same instant as a flop changes is always taken whole. The probe therefore checks the FIFO words
+themselves for stability, rather than the flits that leave.
 
 The whitebox probe runs in CI (``make bench-probe``) but in no signoff check, so signoff still
 counts its five mutants as survivors. A counter carries into its upper bits only in runs with

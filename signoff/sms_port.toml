@@ -92,7 +92,7 @@ reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; the i
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress_fifo.storage_reg", "u_egress_fifo.storage_reg"]
-reason = "FIFO words, held from their write until the synchronized write pointer lets the reader take them"
+reason = "FIFO words, with no reset, written only out of reset into a free entry and held until the reader has taken them or is in reset; the synchronized write pointer lets the reader take them"
 
 [[crossing]]
 scheme = "other"

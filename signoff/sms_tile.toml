@@ -86,7 +86,7 @@ reason = "the register port's level request and acknowledge, each into a two-flo
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.request_write_reg", "u_reg_port.request_addr_reg", "u_reg_port.request_wdata_reg", "u_reg_port.response_reg"]
-reason = "request fields and read data, held from before the request or acknowledge that qualifies them until it has been seen through its synchronizer"
+reason = "request fields and read data, with no reset, held from before the request or acknowledge that qualifies them until it has been seen through its synchronizer"
 
 # Scan lockup latches of the top's two chains
 [[allow]]
