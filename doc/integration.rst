@@ -85,10 +85,16 @@ Resets
 ------
 
 core_rst_n, port0_rst_n to port7_rst_n and cfg_rst_n are active low and may be asserted and
-released asynchronously and in any order. Every flop in the tile is reset synchronously behind a
-reset synchronizer, so each clock must be running while its resets are held. The minimum
-assertion is 10 ns for core_rst_n and each port reset and 80 ns for cfg_rst_n. At power-up all
-resets are asserted together and held for at least 80 ns with every clock running.
+released asynchronously and in any order. The minimum assertion is 10 ns for core_rst_n and each
+port reset and 80 ns for cfg_rst_n. Each reset passes a reset synchronizer in every clock domain
+that it clears, so every clock that a reset clears must run for that minimum while the reset is
+asserted, before it is released. A port reset may be asserted while its port clock is stopped. At
+power-up all resets are asserted together and held for at least 80 ns with every clock running.
+
+An output whose port clock stops while its port reset is released keeps the cells queued for it,
+up to 64 of the 256 store cells. At most three port clocks may therefore be stopped without their
+port resets at one time. With four, the store is full and traffic between the other ports stops
+until one of them restarts or is reset. A link that stays down is held in port reset.
 
 A port reset must also reset the framing of the link layer on that port, because after a port
 reset the tile assumes that the next flit in either direction starts a new cell. The other resets
@@ -139,6 +145,10 @@ muxes at the tile select scan_clk for the core clock, every port clock and cfg_c
 static and also forces every reset synchronizer released. There are 18 scan chains: chain 2p+c is
 chain c of partition p on scan_in[2p+c] and scan_out[2p+c], and chains 16 and 17 belong to the
 top. Shift is the only scan mode that is timed. Capture is not constrained or signed off.
+
+Shift may be entered with the functional clocks running or stopped. It leaves the functional state
+undefined, so after shift, with scan_mode and scan_en back at 0, every reset is asserted together
+as at power-up before functional use.
 
 
 Estimates

@@ -64,6 +64,16 @@ These are the numbers that verification uses. The sections below give the rules 
    * - throughput at full load
      - 425 Gb/s
      - eight ports at 53.125 Gb/s
+   * - latency of a cell alone (no other cell at its input or for its output), flit 16 at the rx
+       pin to flit 1 at the tx pin
+     - 20.1 to 51.7 ns
+     - at least 5 port and 15 core cycles. At most 7 port and 18 core cycles (25.4 ns) with a late
+       synchronizer at each crossing and one cycle to the next write slot, and 7 port and 46 core
+       cycles with seven ports ahead in each round-robin as well. A free cell is assumed.
+   * - spacing of flit 16 at the rx pins for two cells alone at different inputs to leave one
+       output in that order
+     - at least 16.0 ns
+     - 17 core cycles. Cells closer together may leave in either order.
    * - minimum reset assertion
      - core_rst_n 10 ns, port<p>_rst_n 10 ns, cfg_rst_n 80 ns
      - see Resets
@@ -252,6 +262,13 @@ route is counted in RX_CELLS when its 16th flit arrives and is offered to the to
 arrives outside a reset is therefore counted exactly once, in RX_CELLS or in one of the three
 drop counters.
 
+A missing last is counted in RX_DROP_FRAMING when flit 16 reaches the assembler, and a port reset
+that cuts the run after that point drops the rest of the run without taking back the count. Flit
+16 reaches the assembler at most 2 port and 4 core cycles (6.2 ns) after the tile's link flop
+samples it at the rx pin, so a port reset asserted later leaves the run counted once. A port reset
+asserted inside that window may reach the core side first, and the run is then dropped without
+being counted. Either outcome is allowed there.
+
 Complete cells are offered to the top in the order they arrived, so a cell that waits for a free
 cell in the store holds back the cells behind it on the same input.
 
@@ -277,8 +294,8 @@ The register port is a four-phase request and acknowledge on cfg_clk. The host r
 cfg_write, cfg_addr and cfg_wdata, and must hold all four unchanged until it sees cfg_ack high.
 The tile performs exactly one access and raises cfg_ack, with cfg_rdata carrying the read data (0
 for a write). The host then drops cfg_req, the tile drops cfg_ack, and the host may start the next
-access once it sees cfg_ack low. cfg_ack and cfg_rdata come from flops, and cfg_rdata holds its
-value until the next rise of cfg_ack.
+access once it sees cfg_ack low. cfg_ack and cfg_rdata come from flops. cfg_rdata holds its value
+until the next rise of cfg_ack, or until cfg_rst_n clears it to 0.
 
 In the table, c0 is the cfg_clk edge after which the host drives the request, and each side
 captures what the other drove at the following edge.
@@ -323,7 +340,8 @@ Configuration bus) comes at the third core_clk edge and the core side completes 
 seventh edge, or the eighth when a synchronizer resolves late. That is at most 7.53 ns, always
 before c2. After c6 the core side clears its acknowledge at the third core_clk edge (at most
 3.76 ns). An access takes 10 cfg_clk cycles when the host answers at once. The host must not drop
-cfg_req before cfg_ack has risen, nor raise it again before cfg_ack has fallen.
+cfg_req before cfg_ack has risen, except when it asserts cfg_rst_n, and must not raise it again
+before cfg_ack has fallen.
 
 Address map
 ~~~~~~~~~~~
@@ -494,7 +512,9 @@ Outcomes where requests meet
      - outcome
    * - queue full
      - The request is granted, no cell is allocated, nothing is written and DROP_QUEUE_FULL of
-       that output is incremented. A full queue never blocks an input.
+       that output is incremented. A full queue never blocks an input. An entry freed in a full
+       queue goes to the next write grant for that output, so no input is promised a share. With
+       steady traffic one input can take every freed entry.
    * - no free cell
      - A request for a queue that is not full waits, with the cell held on the write bus, until a
        cell is freed. A request for a full queue is still granted and discarded.
@@ -523,7 +543,13 @@ Outcomes where requests meet
        its queue keeps draining. Traffic between other ports is not affected.
    * - output clock stopped without reset
      - Its credits run out, its queue fills to 64 and further cells for it are discarded
-       (DROP_QUEUE_FULL). At most 64 cells of the store are held for it.
+       (DROP_QUEUE_FULL). Because each such output holds up to 64 of the 256 store cells, at most
+       three output clocks may be stopped without their port resets at one time. With four, the
+       store is full and every input waits at its first cell for a running output until one of them
+       restarts or is reset. A link that stays down is held in port reset. When the clock
+       restarts, the held cells leave in order and traffic continues. If the port is reset
+       instead, before or after the restart, its cells are discarded as for an output held in
+       reset, and traffic continues after the release.
 
 
 Partition ports
@@ -764,8 +790,9 @@ functional flop has a synchronous reset, so every flop of one domain takes the r
 edge and leaves it at the same edge. This matters where flops depend on each other across a reset,
 such as the egress rd_credit flop and the buffer occupancy flops (a credit must be neither lost
 nor counted twice). Clock gates open while their domain is in reset, so that gated flops are
-cleared too. Every clock must run while its resets are asserted, and the minimum lengths below
-count from the time it runs.
+cleared too. A port reset may be asserted while its port clock is stopped. Before a reset is
+released, every clock that it clears must have run for the reset's minimum length while it was
+asserted.
 
 The domains of a partition are reset as follows:
 
@@ -848,6 +875,14 @@ A port reset also resets the link partner's framing, because the link layer rese
 port_rst_n. After a port reset both sides therefore start with a clean cell and no closing flit is
 sent.
 
+Count the first port<p>_clk edge after the release of port<p>_rst_n as edge 1. The partition's
+pin registers take their first flit at edge 3, or at edge 4 when a reset synchronizer resolves
+late, one edge after the tile's link flop sampled it at the rx pins, and the ingress FIFO's port
+end is out of reset to take it at the next edge. The tile therefore receives every cell whose
+flit 1 is sampled at the rx pins at edge 3 or later. rx_in_cell starts clear, so the first flit
+that the pin registers take is treated as flit 1. A cell whose flit 1 they miss arrives as a
+fragment that ends in an early last, and it is dropped and counted once in RX_DROP_FRAMING.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -914,9 +949,15 @@ Register access during each reset
    * - port<p>_rst_n
      - Served normally, since the core side of the partition keeps running. STATUS[8] reads 1.
    * - cfg_rst_n
-     - cfg_ack is 0 and cfg_req is ignored. A write in progress when the reset is asserted takes
-       effect exactly once or not at all. A read in progress returns nothing, and the host repeats
-       the access after the reset.
+     - While the cfg_clk side sees the reset, cfg_ack is 0 and cfg_req is ignored. The host may
+       drop cfg_req when it asserts cfg_rst_n, or hold it across the release, and a request held
+       across the release is served after the reset as a new access. A write in progress when the
+       reset is asserted takes effect once or not at all before the reset, and once more if its
+       request is held. An access whose acknowledge has already crossed to the cfg_clk side when
+       cfg_rst_n is asserted can still be acknowledged once, a read with the register's value,
+       before the reset takes effect on that side and clears cfg_ack and cfg_rdata to 0. A read
+       whose acknowledge has not crossed returns nothing, and the host repeats it or holds cfg_req
+       across the release.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
