@@ -902,24 +902,24 @@ Each reset alone
    * - core_rst_n
      - the top (store allocation, queues, credits, arbiter, tile registers), and in every
        partition the core side (assembler, ingress and egress buffers, serializer, route table,
-       counters) and both ends of both FIFOs
-     - the rx pin registers, rx_in_cell, tx_cell_open and the count of flits sent in the open
-       cell, the register port and a pending access, the SRAM contents (unreachable after the
+       counters) and the pointers of both ends of both FIFOs
+     - the FIFO storage words, the rx pin registers, rx_in_cell, tx_cell_open and the count of
+       flits sent in the open cell, the register port and a pending access, the SRAM contents (unreachable after the
        reset)
      - every cell in the store, the buffers and the FIFOs, every cell arriving on rx during the
        reset, the rest of a cell cut on rx (up to its last), and the cell cut on tx (closed by the
        closing flit)
    * - port<p>_rst_n
-     - partition p's framing flags, link registers and both ends of both FIFOs, and its
-       assembler's unfinished cell. Its egress discards cells while the reset is seen.
-     - the whole core side of partition p (route table, counters, complete ingress cells, which
-       are still written), the top, and the traffic of every other port
+     - partition p's framing flags, link registers and the pointers of both ends of both FIFOs,
+       and its assembler's unfinished cell. Its egress discards cells while the reset is seen.
+     - the FIFO storage words, the whole core side of partition p (route table, counters, complete
+       ingress cells, which are still written), the top, and the traffic of every other port
      - the cell cut on rx and every cell arriving during the reset (not counted), the flits in
        the egress FIFO and the cell cut on tx, every cell in or read into p's egress buffers
        during the reset (TX_DISCARDED)
    * - cfg_rst_n
      - the register port, its cfg_clk side and its core-side handshake flops
-     - everything else
+     - the register port's held request fields and response, everything else
      - none
 
 A cell cut on rx by a port reset is dropped without being counted. The egress side of a partition
