@@ -172,9 +172,15 @@ Open, with the run that measured it:
 
 ## RTL freeze
 
-The RTL is frozen at commit 020ccd9 (run record `runs/rtl_freeze.rst`): `rtl/` and `macros/` have
-not changed since, and `design.json` only in its list of bench runs (commit 6a3d698). A later RTL change needs a reason from a report, a review
-finding or a failing test, named in its commit and run record.
+The RTL was frozen at commit 020ccd9 (run record `runs/rtl_freeze.rst`). A later RTL change needs
+a reason from a report, a review finding or a failing test, named in its commit and run record.
+It has changed once since, at commit e7b2816, for three faults found by reasoning on the routed
+tile: the clock-crossing FIFOs' storage and the register port's held request fields and response
+lost their reset, because one side's reset cleared a word that the other side could still take
+(a corrupted flit 16 on egress, a held read of ID acknowledged with 0), and every assertion now
+turns off in test mode, where the egress capture check fired in shift. Each has a testbench check
+that fails on the earlier RTL (run record `runs/tile_route_14.rst`). `macros/` has not changed,
+and `design.json` only in its list of bench runs.
 
 ## Building and testing
 
@@ -197,12 +203,20 @@ the routed partition are built by `make signoff`, not by CI. It runs, and counts
 | `synth-tile` | synthesis of the top with the partition as a black box |
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
-`make signoff` builds both levels from a clean checkout to GDS (the partition about an hour with
-its detailed route on 14 threads), runs `signoff run` on each and then the project's own checks (clock and area reports, flat
-timing, scan shift, reset simulation and well taps); the tile takes about 8 hours of it. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
+`make signoff` builds both levels from a clean checkout to GDS and the tile's hand-off views (the
+partition about 45 minutes with its detailed route on 14 threads), checks that every hand-off view
+is there, runs `signoff run` on each and then the project's own checks (clock and area reports,
+flat timing, the reset synchronizers' spread, scan shift, reset simulation and well taps); the
+tile takes about 6 hours of it. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
-shift and four-state reset simulations. `make eco-tile` runs the tile's ECO on the routed database (threshold-voltage swaps and hold buffers in both modes, then a route of the whole tile from the guides, which the route stage does in 81 minutes, run tile_route_12), and `make TILE_ECO=1 route-tile` takes it into the final stage. `make compare-paths-tile` times the routed tile's worst setup paths again on
+shift and four-state reset simulations. `make eco-tile` runs the tile's ECO on the routed database (threshold-voltage swaps and hold buffers in both modes, then a route of the whole tile from the guides, which the route stage does in 81 minutes, run tile_route_12), and `make TILE_ECO=1 route-tile` takes it into the final stage. `make abstract-tile` writes the routed tile's abstract LEF and its Liberty models for func and
+shift at SS and FF, each model in an OpenROAD session of its own, and `make handoff-tile` fails
+unless every hand-off view of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) is there.
+`make check-reset-spread` times the routed tile flat in func at SS and FF and fails when the
+sampling points of the core_clk synchronizers of core_rst_n (the top's and both of every
+partition's), clock arrival included, spread over one core period less the first stage's setup
+and hold window; `make flat-timing-selftest` runs it on bad cases too. `make compare-paths-tile` times the routed tile's worst setup paths again on
 the global route's estimate (its SPEF) and lists how much each cell and wire delay changed. `make fit-rc-port` and `make fit-rc-tile` fit each routing layer's
 effective capacitance per micron from the routed level's extraction (its DEF and SPEF,
 `scripts/fit_layer_rc.py`) and print it beside the platform's per-layer figures.
