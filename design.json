@@ -156,10 +156,10 @@
       "+test=registers",
       "+test=reset_core",
       "+test=reset_port",
-      "+test=reset_cfg",
+      "+test=reset_cfg +also=reset_cfg_read",
       "+test=reset_all",
       "+test=reset_sweep",
-      "+test=scan_capture"
+      "+test=scan_capture +also=shift_assertions"
     ]
   },
   "spec": "doc/interface.rst",

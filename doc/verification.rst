@@ -44,8 +44,15 @@ Runs
      - core reset in mid-traffic, a register write and read waiting through it, closing flits
    * - test=reset_port
      - one output held in reset while the others stream without gaps, then each port reset alone
-   * - test=reset_cfg
-     - register-port reset in each cycle of the handshake, a request held across the release
+   * - test=reset_cfg +also=reset_cfg_read
+     - register-port reset in each cycle of the handshake, a request held across the release,
+       then reset_cfg_read in the same run
+   * - reset_cfg_read
+     - a read whose core side has completed, with cfg_rst_n asserted between c2 and c4 and held
+       80 ns while the host keeps cfg_req high: 20 reads of ID (0.5 to 19.5 ns after c2, in 1 ns
+       steps) and 10 of a route entry (1 to 19 ns, in 2 ns steps), each after a read of another
+       register. Any cfg_ack up to the release must carry the register's value, and the held
+       request must then be served after the release, with that value
    * - test=reset_all
      - all resets together from a random start state, released in random order
    * - test=reset_sweep
@@ -59,7 +66,44 @@ Runs
        write and reads of ID, the route entry and FREE_CELLS, driven on scan_clk, each
        acknowledged within 20 scan_clk cycles; the reads repeated with core_clk running must
        return the same data after the same number of scan_clk cycles, and the entry reads back
-       in functional mode
+       in functional mode. The run's entry is ``+test=scan_capture +also=shift_assertions``
+   * - shift_assertions
+     - scan shift with the RTL's assertions on, twice: after traffic with core_clk, cfg_clk and
+       the link clocks stopped low, then with them running. scan_mode = 1, then scan_en = 1, and
+       64 scan_clk cycles of random data on every scan_in. The tile then leaves shift as the
+       integration notes say (scan_en and scan_mode back to 0, every reset asserted together for
+       100 ns with every clock running), and ID, FREE_CELLS and a route entry must read their
+       reset values and every output must deliver the 4 cells sent to it. A failed assertion
+       stops the run (see below)
+
+Signoff takes at most twelve runs (its design check fails on 14 entries with ``bench/runs: 14
+runs (at most 12)``), so reset_cfg_read and shift_assertions ride in the reset_cfg and
+scan_capture runs: ``+also=NAME`` runs a second test after the first, from the state the first
+leaves. Each can also run alone with ``+test=NAME``. Both were seen to fail on the RTL before
+commit e7b2816 (commit ebed7af in a second checkout, with this bench) and to pass after it:
+
+* reset_cfg_read: 18 of the 20 ID reads (cut 0.5 to 17.5 ns after c2) and 9 of the 10 route
+  reads (1 to 17 ns) were acknowledged at c4 with the response that the core side's reset had
+  cleared, ``ERROR 3815.905 ns: register port: read of 2000 cut by a cfg reset 0.50 ns after c2
+  acknowledged with cfg_rdata 00000000, expected 534d0001``, and the run ended ``BENCH FAIL: 27
+  errors``. The cuts within 1.5 ns of c4 passed there, the response being still uncleared at c4.
+  On the current RTL all 30 cut reads are acknowledged at c4 (the host's fourth sample) with the
+  register's value, and every held request is served after the release.
+* shift_assertions: the first shift stops at its second scan_clk edge after scan_en rises, with
+  ``[2768.000 ns]
+  %Error: sms_egress.sv:175: Assertion failed in sms_tile_tb.dut.u_port0.u_egress.g_capture_check[0]:
+  sms_egress: buffer 0 changed outside its capture edge``, then ``%Error: rtl/sms_egress.sv:175:
+  Verilog $stop`` and ``Aborting...`` (exit status 1). With ``+verilator+error+limit+100000`` the
+  run (``+test=shift_assertions`` alone) goes on and shows 23 failures at the second edge of each
+  shift, stopped clocks and running clocks alike: every egress buffer of every partition except the one that holds the cell last
+  read, which the open gates reload with the same value.
+
+A failed assertion fails the run as the targets and signoff run it. Verilator's error limit is 1,
+so the first ``$error`` of an assertion prints ``%Error: ... Assertion failed in ...``, stops the
+simulation with ``Verilog $stop`` and ``Aborting...`` and exits with status 1, before BENCH PASS
+can be printed. ``make bench`` then shows ``Aborting...`` as the run's last line and fails,
+``make bench-probe`` fails the run for its missing BENCH PASS, and signoff fails a run with an
+``$error`` or a failed assertion in its log. The bench itself needed no change for this.
 
 The internal timing rules are assertions in the RTL, because the bench does not reach inside the
 design: write grant to bank write at two edges, read grant to the partition's ``rd_valid`` pin at
@@ -67,7 +111,8 @@ two edges and from there to egress capture at two more, the round-robin wait bou
 granted in two successive write slots, no queue RAM read and write at one edge, bank writes on
 even and reads on odd edges, a cell owned once, credits between zero and CELL_BUFFERS, and the
 egress buffer and credit rules of the partition. Each assertion was seen to fail once on a
-deliberately broken copy of the RTL outside the repository.
+deliberately broken copy of the RTL outside the repository. Since commit e7b2816 they are off
+while scan_mode is 1 and after it until each domain's reset has been taken.
 
 Coverage and mutants
 --------------------
@@ -209,12 +254,31 @@ still judges these mutants with the bench alone, and they remain its survivors.
        u_port2.rx_drops_framing reads 00000000 one event after 3fffffff``. Stuck at 0 only in
        the hold path: ``probe: u_port2.rx_drops_framing went from 40000000 to 00000000 at an
        edge without an event``. Both in errors, the only run with two framing drops on port 2
+   * - FIFO words
+     - in both async FIFOs of every partition (``u_ingress_fifo``, ``u_egress_fifo``), a word
+       written at a write clock edge keeps its value, and is not written again, until the read
+       end takes it (read enable with the read pointer on it) or, if it is never taken, until
+       the first read clock edge at which the read end is in reset. Each side samples at its own
+       rising edge, outside scan mode
+     - the RTL before commit e7b2816, whose write end cleared ``storage`` at its reset:
+       ``probe: u_port1.u_egress_fifo word 0 changed from 02b68ba38452d3f80 to
+       00000000000000000 before the read end took it (at a read clock edge)``, in reset_core
+       (70 errors), reset_port (36, 2 of them on the ingress FIFO), reset_sweep (108, 4
+       ingress), oversubscribe (32, at the resets of the stopped outputs) and reset_all (8)
 
 Signoff names the counter mutant as a stuck bit at pin A of a Yosys mux, which can be the mux
 that holds the counter without an event or the one that selects the reset value, so both forms
 were tried. Note that the probe forces ``rd_valid`` low over the first edge after the reset
 before it releases it, because a forced variable keeps its value until its next assignment in
 Verilator and a partition out of reset would take that 1 as a read.
+
+The FIFO check answers no mutant but a fault of the RTL: the read end takes a FIFO word as held
+data through its mux, and its own reset comes up to a few of its edges after the write end's, so
+a word cleared by the write end's reset could still be read (interface specification, Resets). It
+needs no new run, since reset_core, reset_port, reset_all and reset_sweep reset the core and the
+ports in mid-traffic, and their words still live at a read end's reset are counted apart in the
+closing line ("held to a read end's reset"). On commit ebed7af, in a second checkout with this
+probe, six runs failed as listed in the table, and the runs without a reset in traffic passed.
 
 Each mutant was applied by hand to its one instance in a copy of the RTL outside the repository.
 With the bench alone, all twelve runs passed on every copy. With the probe, each copy failed in
@@ -224,6 +288,10 @@ the bench's flags and runs it with each of the bench's plusargs. A run passes wh
 PASS, no ERROR line and the probe's closing count of forced resets and carries, and CI runs the
 target on every landing. With ``write_flit`` stuck at 1 in a copy of the RTL, the target failed 11
 of the 12 runs (912 to 4,709 errors each) and passed scan_capture, which carries no cell.
+With the FIFO check and the two runs that carry a second test, the probe passed all twelve runs
+on the RTL of commit e7b2816, with 55 core resets under a forced ``rd_valid``, 4563 counter
+carries and 117,617 FIFO words checked, 439 of them held to a read end's reset, and its closing
+line now counts the FIFO words too.
 
 With the probe in ``tb/``, both signoff runs (``--only lock,design,bench,mutants,coverage`` on
 signoff/sms_tile.toml and signoff/sms_port.toml, 26 December) passed every check they ran and
@@ -259,12 +327,50 @@ stays on its port clock in scan mode would pass it. The specification gives no
 register port timing for scan mode, so the run checks the 11 cycles against the same access with
 core_clk running and against the 20-cycle bound, not against a stated figure. On netlists it
 passed in signoff's gatesim check (24 of 24 items, the twelve runs on the synthesized tile and on
-the routed netlist of run tile_route_4, 25 December). The bench now has twelve runs, the most that
-signoff takes.
+the routed netlist of run tile_route_4, 25 December). The bench has twelve runs, the most that
+signoff takes, and two of them now carry a second test (``+also``). Together the twelve took
+35.2 s in ``make bench`` (reset_cfg with reset_cfg_read 3.9 s, scan_capture with shift_assertions
+3.3 s, against 2.2 s and 1.1 s before), and up to 38.7 s while another job loaded the machine,
+close to the 40 s that signoff asks for all runs together.
 
 The bench runs with zero delay, so a synchronizer never goes metastable. The stale FIFO read in
 the cycle before the far end's reset (design review finding 17) can't occur on the ingress side
-in simulation and is not checked there.
+in simulation. The probe's FIFO check now looks at the storage itself on both sides, so a word
+that changes before the read end's reset is seen even when it is never read: on commit ebed7af
+it found 6 such ingress words (reset_port and reset_sweep), where the port end took the reset
+before the core end. Commit e7b2816 took the storage's reset out, and the interface
+specification (Resets, "The FIFO storage is cleared with the write end, though") and design
+review finding 17 still describe the cleared storage; neither document was changed with this
+check.
+
+A failed RTL assertion fails a run only because Verilator stops at its first error. A run given
+``+verilator+error+limit+N`` goes on after the failures and can end with BENCH PASS and exit
+status 0: on commit ebed7af, shift_assertions run alone that way printed 46 ``Assertion failed``
+lines and BENCH PASS. ``make bench`` reads only the last line and ``make bench-probe`` only BENCH PASS
+and ERROR lines, so neither would notice. Signoff reads the log for ``$error`` and failed
+assertions. Raise the limit only to read every failure, never for a verdict.
+
+Since commit e7b2816 the RTL's assertions are off while scan_mode is 1 and until each domain's
+next reset. No check shows that they come back on: a flag stuck at 1 would silently turn every
+assertion off after the first scan mode, and the pins can't show it. A probe check would have to
+name the new flags, which the RTL before e7b2816 lacks. By the same rule the end of scan_capture
+(its return to functional mode and its idle checks) runs without the RTL's assertions, since it
+has no reset after scan mode; shift_assertions therefore starts with every reset.
+
+In the RTL the scan chains are not stitched, so the random data on scan_in reaches no flop.
+shift_assertions therefore runs the functional logic on scan_clk with every clock gate open
+(scan_en = 1) and every reset synchronizer released, which is what fired the egress assertion
+before e7b2816. Shifting through stitched chains happens only on netlists, in signoff's gatesim,
+which has not run with the new tests.
+
+In reset_cfg_read every cut read was acknowledged at c4 with the register's value: a reset
+asserted after c2 passes the cfg_clk side's synchronizer at c3 and c4, so its flops take it at c5
+at the earliest, one edge after cfg_ack rises. The run therefore never reaches the other outcome
+that the specification allows there (no acknowledge).
+
+The FIFO check samples at the rising edges of the two clocks, so a word that changes at an edge
+and is given up by its read end at the same instant is not judged (the read end is then in reset
+or takes the old value). It checks nothing in scan mode.
 
 The whitebox probe runs in CI (``make bench-probe``) but in no signoff check, so signoff still
 counts its five mutants as survivors. A counter carries into its upper bits only in runs with

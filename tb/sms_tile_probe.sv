@@ -181,8 +181,46 @@ module sms_tile_probe;
 `undef SMS_CARRY_CHECKS
 `undef SMS_CARRY_CHECK
 
-  final $display("probe: %0d core resets with rd_valid forced high, %0d counter carries checked",
-                 forced_resets, carries);
+  // FIFO words held for their reader
+  // The storage of both async FIFOs of every partition is held data that the read end takes
+  // through its mux. A word written at one edge of the write clock must stay unchanged until the
+  // read end has taken it, or, if it is never taken, until the read end has taken its own reset.
+  int fifo_words = 0;
+  int fifo_reset_words = 0;
+
+`define SMS_FIFO_CHECK(port, fifo, depth) \
+  sms_fifo_probe #(.WIDTH(FLIT_BITS + 1), .DEPTH(depth), .NAME({`"port`", ".", `"fifo`"})) g_``port``_``fifo ( \
+    .write_clk(bench.dut.port.fifo.write_clk), \
+    .write_reset_n(bench.dut.port.fifo.write_reset_n), \
+    .write_enable(bench.dut.port.fifo.write_enable), \
+    .write_data(bench.dut.port.fifo.write_data), \
+    .write_binary(bench.dut.port.fifo.write_binary), \
+    .read_clk(bench.dut.port.fifo.read_clk), \
+    .read_reset_n(bench.dut.port.fifo.read_reset_n), \
+    .read_enable(bench.dut.port.fifo.read_enable), \
+    .read_binary(bench.dut.port.fifo.read_binary), \
+    .scan_mode(bench.scan_mode), \
+    .storage(bench.dut.port.fifo.storage) \
+  );
+
+`define SMS_FIFO_CHECKS(port) \
+  `SMS_FIFO_CHECK(port, u_ingress_fifo, INGRESS_FIFO_DEPTH) \
+  `SMS_FIFO_CHECK(port, u_egress_fifo, EGRESS_FIFO_DEPTH)
+
+  `SMS_FIFO_CHECKS(u_port0)
+  `SMS_FIFO_CHECKS(u_port1)
+  `SMS_FIFO_CHECKS(u_port2)
+  `SMS_FIFO_CHECKS(u_port3)
+  `SMS_FIFO_CHECKS(u_port4)
+  `SMS_FIFO_CHECKS(u_port5)
+  `SMS_FIFO_CHECKS(u_port6)
+  `SMS_FIFO_CHECKS(u_port7)
+
+`undef SMS_FIFO_CHECKS
+`undef SMS_FIFO_CHECK
+
+  final $display("probe: %0d core resets with rd_valid forced high, %0d counter carries, %s checked", forced_resets,
+                 carries, $sformatf("%0d FIFO words (%0d held to a read end's reset)", fifo_words, fifo_reset_words));
 
 endmodule
 
@@ -202,6 +240,85 @@ module sms_port_probe
       assert property (@(posedge core_clk) disable iff (!core_reset_n || scan_en)
         !flit_valid |=> $stable(buffer_word[buffer][word]))
         else sms_tile_probe.bench.fail($sformatf("probe: %m ingress buffer word changed without a flit"));
+    end
+  end
+
+endmodule
+
+// Words of one async FIFO. A word is live from the write clock edge that writes it until the read
+// clock edge that takes it (read enable with the read pointer on it), or until the first read
+// clock edge at which the read end is in reset, whichever comes first. A live word must keep the
+// value written and must not be written again. Both sides sample at their own rising edge, before
+// the design's flops update, and each keeps its own record (write serials and retired serials),
+// so that edges of the two clocks at the same instant do not race. Scan mode ends every word.
+module sms_fifo_probe #(
+  parameter int WIDTH = 65,
+  parameter int DEPTH = 8,
+  parameter string NAME = "fifo"
+) (
+  input logic write_clk,
+  input logic write_reset_n,
+  input logic write_enable,
+  input logic [WIDTH-1:0] write_data,
+  input logic [$clog2(DEPTH):0] write_binary,
+  input logic read_clk,
+  input logic read_reset_n,
+  input logic read_enable,
+  input logic [$clog2(DEPTH):0] read_binary,
+  input logic scan_mode,
+  input logic [DEPTH-1:0][WIDTH-1:0] storage
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  logic [WIDTH-1:0] written [DEPTH];
+  int write_serial [DEPTH] = '{default: 0};
+  int retired_serial [DEPTH] = '{default: 0};
+
+  // Each live word is reported once
+  int reported_serial [DEPTH] = '{default: 0};
+
+  function automatic void check_words(string edge_name);
+    if (scan_mode) return;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (write_serial[e] != retired_serial[e] && reported_serial[e] != write_serial[e]
+          && storage[e] !== written[e]) begin
+        sms_tile_probe.bench.fail($sformatf("probe: %s word %0d changed from %h to %h before the read end took it (at a %s)",
+                                            NAME, e, written[e], storage[e], edge_name));
+        reported_serial[e] = write_serial[e];
+      end
+    end
+  endfunction
+
+  always @(posedge write_clk) begin
+    int entry;
+    check_words("write clock edge");
+    entry = int'(write_binary[INDEX_BITS-1:0]);
+    if (!scan_mode && write_reset_n === 1'b1 && write_enable === 1'b1) begin
+      if (write_serial[entry] != retired_serial[entry]) begin
+        sms_tile_probe.bench.fail($sformatf("probe: %s word %0d written again before the read end took it", NAME,
+                                            entry));
+      end
+      written[entry] <= write_data;
+      write_serial[entry] <= write_serial[entry] + 1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    int entry;
+    check_words("read clock edge");
+    entry = int'(read_binary[INDEX_BITS-1:0]);
+    if (scan_mode || read_reset_n !== 1'b1) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        if (write_serial[e] != retired_serial[e]) begin
+          retired_serial[e] <= write_serial[e];
+          sms_tile_probe.fifo_words++;
+          if (!scan_mode) sms_tile_probe.fifo_reset_words++;
+        end
+      end
+    end else if (read_enable === 1'b1 && write_serial[entry] != retired_serial[entry]) begin
+      retired_serial[entry] <= write_serial[entry];
+      sms_tile_probe.fifo_words++;
     end
   end
 

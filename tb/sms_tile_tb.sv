@@ -148,6 +148,7 @@ module sms_tile_tb;
   sms_ref_model model;
   sms_random random;
   string test_name;
+  string also_name;
   int seed;
   int errors;
 
@@ -1857,6 +1858,247 @@ module sms_tile_tb;
     reg_check(address[1], {28'h0, ROUTE}, "ROUTE written in scan mode");
   endtask
 
+  // Register read cut by a cfg reset on its way back
+  // The host drives a read at the falling edge after c0, the tile captures it at c1 and the core
+  // side completes it before c2. cfg_rst_n is then asserted offset_ns after c2 and held for
+  // CFG_RESET_NS while the host keeps cfg_req high. Up to the release, any cfg_ack must carry the
+  // register's value (the read returns nothing or its data, never a cleared response), and the
+  // request held across the release must then be served once with that value. A read of another
+  // register goes first, so that a stale response would show too.
+  task automatic cfg_read_across_reset(logic [15:0] address, logic [31:0] expected, logic [15:0] other_address,
+                                       logic [31:0] other_expected, real offset_ns, output int ack_sample);
+    int edges;
+    int samples;
+    bit released;
+    bit reported;
+
+    ack_sample = 0;
+    reg_check(other_address, other_expected, "register read ahead of a read cut by a cfg reset");
+    @(negedge cfg_clk);
+    cfg_req = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr = address;
+    cfg_wdata = 32'(random.next());
+    released = 1'b0;
+    reported = 1'b0;
+    samples = 0;
+    fork
+      begin
+        // c1 is half a cycle after the request is driven, c2 one cycle later
+        #(1.5 * CFG_PERIOD_NS + offset_ns);
+        pulse_cfg_reset(CFG_RESET_NS);
+        released = 1'b1;
+      end
+      begin
+        while (!released) begin
+          @(negedge cfg_clk);
+          samples++;
+          if (cfg_ack === 1'b1) begin
+            if (ack_sample == 0) ack_sample = samples;
+            // Reported once for each cut read
+            if (cfg_rdata !== expected && !reported) begin
+              fail($sformatf("register port: read of %h cut by a cfg reset %.2f ns after c2 %s %h, expected %h",
+                             address, offset_ns, "acknowledged with cfg_rdata", cfg_rdata, expected));
+              reported = 1'b1;
+            end
+          end
+        end
+      end
+    join
+
+    // The request held across the release is served after it
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b1 && edges < 20);
+    if (cfg_ack !== 1'b1) begin
+      fail($sformatf("register port: read of %h held across a cfg reset (%.2f ns after c2) %s", address, offset_ns,
+                     "was not served after the release"));
+    end else if (cfg_rdata !== expected) begin
+      fail($sformatf("register port: read of %h held across a cfg reset (%.2f ns after c2) %s %h, expected %h",
+                     address, offset_ns, "served with cfg_rdata", cfg_rdata, expected));
+    end
+    cfg_req = 1'b0;
+    cfg_addr = 16'(random.next());
+    edges = 0;
+    do begin
+      @(negedge cfg_clk);
+      edges++;
+    end while (cfg_ack !== 1'b0 && edges < 20);
+    if (cfg_ack !== 1'b0) fail($sformatf("register port: cfg_ack stays high after the held read of %h", address));
+    cfg_accesses++;
+  endtask
+
+  // cfg_rst_n in 1 ns steps from c2 to c4 of a read whose core side has completed, for the ID
+  // register and for a route entry
+  task automatic test_reset_cfg_read();
+    localparam int STEPS = 20;
+    localparam int ROUTE_STEPS = 10;
+    localparam int PORT = 2;
+    localparam int INDEX = 33;
+    logic [15:0] id_address;
+    logic [15:0] free_address;
+    logic [15:0] route_address;
+    int acknowledged [2][8];
+    int ack_sample;
+    string counts;
+    string names [2];
+
+    id_address = tile_address(int'(REG_ID));
+    free_address = tile_address(int'(REG_FREE_CELLS));
+    route_address = port_address(PORT, INDEX);
+    park_links();
+    set_route(PORT, INDEX, 5);
+    foreach (acknowledged[r, k]) acknowledged[r][k] = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      cfg_read_across_reset(id_address, TILE_ID, free_address, 32'(NUM_CELLS), 0.5 + step * 1.0, ack_sample);
+      acknowledged[0][(ack_sample < 7) ? ack_sample : 7]++;
+    end
+    for (int step = 0; step < ROUTE_STEPS; step++) begin
+      cfg_read_across_reset(route_address, 32'h8 | 32'd5, id_address, TILE_ID, 1.0 + step * 2.0, ack_sample);
+      acknowledged[1][(ack_sample < 7) ? ack_sample : 7]++;
+    end
+    // Where the cut read was acknowledged, in cfg_clk samples after the request (0: not at all)
+    names[0] = "ID";
+    names[1] = "ROUTE";
+    for (int r = 0; r < 2; r++) begin
+      counts = "";
+      for (int k = 0; k < 8; k++) begin
+        if (acknowledged[r][k] > 0) counts = {counts, $sformatf(" %0d:%0d", k, acknowledged[r][k])};
+      end
+      $display("reset_cfg_read: %0d %s reads cut by a cfg reset from c2 to c4, acknowledged at sample (count)%s",
+               r == 0 ? STEPS : ROUTE_STEPS, names[r], counts);
+    end
+    reg_check(route_address, 32'h8 | 32'd5, "ROUTE after the reads cut by cfg resets");
+  endtask
+
+  // Scan shift
+  // The tile's second mode: scan_mode = 1, then scan_en = 1, and arbitrary data shifted into every
+  // chain on scan_clk. No assertion of the RTL may fire in it. The tile leaves shift as the
+  // integration notes say: scan_en and scan_mode back at 0, then every reset asserted together
+  // with every clock running, as at power-up, after which normal traffic must pass.
+  localparam int SHIFT_CYCLES = 64;
+
+  task automatic shift_chains(int cycles);
+    @(negedge scan_clk);
+    #(1.0);
+    scan_en = 1'b1;
+    $display("scan_en = 1 at %t", $realtime);
+    for (int k = 0; k < cycles; k++) begin
+      @(negedge scan_clk);
+      #(1.0);
+      scan_in = 18'(random.next());
+    end
+    @(negedge scan_clk);
+    #(1.0);
+    scan_en = 1'b0;
+    scan_in = 18'h0;
+    $display("scan_en = 0 at %t", $realtime);
+  endtask
+
+  // Every reset asserted together, as at power-up: every clock runs (started here if stopped), and
+  // 100 ns after the last clock starts every reset is released together
+  task automatic reset_all_together();
+    realtime assert_time;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++) port_rst_n[p] = 1'b0;
+    hold_core_clock(1'b0);
+    hold_cfg_clock(1'b0);
+    run_links();
+    assert_time = $realtime;
+    for (int p = 0; p < NUM_PORTS; p++) link_release_time[p] = assert_time + 100.0;
+    #(50.0);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      tx_count[p] = 0;
+      closing_expected[p] = 0;
+    end
+    outputs_valid = 1'b1;
+    #(50.0);
+    for (int p = 0; p < NUM_PORTS; p++) port_rst_n[p] = 1'b1;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    cfg_release_time = $realtime;
+    model.core_reset(assert_time, $realtime);
+    for (int p = 0; p < NUM_PORTS; p++) model.port_reset(p, assert_time, $realtime);
+    #(20.0);
+  endtask
+
+  // Traffic through every output, so that the egress buffers and the read register hold cells
+  // (the counters are compared with the model at the end of the run)
+  task automatic traffic_around_shift(int index, int shift, string when);
+    localparam int CELLS = 4;
+    int delivered_before [NUM_PORTS];
+    for (int p = 0; p < NUM_PORTS; p++) set_route(p, index, (p + shift) % NUM_PORTS);
+    run_links();
+    for (int o = 0; o < NUM_PORTS; o++) delivered_before[o] = delivered_count[o];
+    for (int p = 0; p < NUM_PORTS; p++) send_cells(p, index, CELLS);
+    wait_quiet(60.0);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (delivered_count[o] - delivered_before[o] != CELLS) begin
+        fail($sformatf("output %0d delivered %0d cells %s shift, expected %0d", o,
+                       delivered_count[o] - delivered_before[o], when, CELLS));
+      end
+    end
+  endtask
+
+  task automatic shift_and_leave(bit clocks_stopped, bit traffic_first);
+    // Functional traffic first, which leaves cells in the egress buffers and the read register
+    if (traffic_first) traffic_around_shift(2, 3, "before");
+    $display("shift with the functional clocks %s, %0d scan_clk cycles", clocks_stopped ? "stopped" : "running",
+             SHIFT_CYCLES);
+    if (clocks_stopped) begin
+      park_links();
+      hold_core_clock(1'b1);
+      hold_cfg_clock(1'b1);
+    end else begin
+      run_links();
+    end
+    // The tile's outputs carry nothing in shift
+    outputs_valid = 1'b0;
+    set_scan_mode(1'b1);
+    shift_chains(SHIFT_CYCLES);
+    set_scan_mode(1'b0);
+    reset_all_together();
+
+    // Functional mode again: the registers read their reset values and traffic passes
+    reg_check(tile_address(int'(REG_ID)), TILE_ID, "ID after shift");
+    reg_check(tile_address(int'(REG_FREE_CELLS)), 32'(NUM_CELLS), "FREE_CELLS after shift");
+    reg_check(port_address(3, 2), 32'h0, "ROUTE after shift");
+    traffic_around_shift(1, 5, "after");
+    park_links();
+  endtask
+
+  task automatic test_shift_assertions();
+    // From functional mode as at power-up: a scan_capture run before leaves the RTL's assertions
+    // off until each domain's next reset. The traffic after the first shift fills the buffers for
+    // the second.
+    reset_all_together();
+    shift_and_leave(1'b1, 1'b1);
+    shift_and_leave(1'b0, 1'b0);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "random": test_random();
+      "oversubscribe": test_oversubscribe();
+      "errors": test_errors();
+      "route_update": test_route_update();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_port": test_reset_port();
+      "reset_cfg": test_reset_cfg();
+      "reset_all": test_reset_all();
+      "reset_sweep": test_reset_sweep();
+      "scan_capture": test_scan_capture();
+      "reset_cfg_read": test_reset_cfg_read();
+      "shift_assertions": test_shift_assertions();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // Main
   initial begin : main
     real period;
@@ -1937,21 +2179,14 @@ module sms_tile_tb;
     power_up();
     park_links();
 
-    case (test_name)
-      "workload": test_workload();
-      "random": test_random();
-      "oversubscribe": test_oversubscribe();
-      "errors": test_errors();
-      "route_update": test_route_update();
-      "registers": test_registers();
-      "reset_core": test_reset_core();
-      "reset_port": test_reset_port();
-      "reset_cfg": test_reset_cfg();
-      "reset_all": test_reset_all();
-      "reset_sweep": test_reset_sweep();
-      "scan_capture": test_scan_capture();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    // The sign-off bench takes at most twelve runs, so a run can carry a second test after its
+    // first (+also=NAME), from the state the first one leaves
+    if ($value$plusargs("also=%s", also_name)) begin
+      wait_quiet(60.0);
+      $display("test %s follows", also_name);
+      run_test(also_name);
+    end
 
     wait_quiet(60.0);
     park_links();
