@@ -27,7 +27,8 @@ bench: $(BENCH_DIR)/obj/sms_tile_tb
 	exit $$status
 
 # Whitebox probe: the bench inside a wrapper that checks the design's internals (clock-gated
-# registers, ingress buffer writes, counter carries, rd_valid during core reset). A run passes on
+# registers, ingress buffer writes, counter carries, rd_valid during core reset, FIFO words held
+# until their read or the read end's reset). A run passes on
 # BENCH PASS with no ERROR line and the probe's closing count.
 PROBE_DIR := $(BUILD)/probe
 
