@@ -149,7 +149,8 @@ proc partition_pin_behind {net from depth} {
 }
 set die [$block getDieArea]
 set reach_x [expr {round(($edge_x + 0.01) * $dbu)}]
-set reach_y [expr {round(($edge_y + 0.01) * $dbu)}]
+# The south row sits up to one M4 pitch above edge_y (above), so its pins reach that far from the edge
+set reach_y [expr {round(($south_y + 0.01) * $dbu)}]
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
