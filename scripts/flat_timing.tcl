@@ -262,15 +262,19 @@ if {$check eq "reset_spread"} {
     if {[llength $pin] != 1} {
       stop "no synchronizer first stage $name"
     }
+    # Offsets of the sampling point: data arrival less clock arrival, at both ends of its range.
+    # A search frees the path ends of the one before, so each is read before the next.
     set late [find_timing_paths -from $resets -to $pin -path_delay max]
-    set early [find_timing_paths -from $resets -to $pin -path_delay min]
-    if {[llength $late] != 1 || [llength $early] != 1 || ![$early is_check]} {
-      stop "no early and late path from core_rst_n to $name"
+    if {[llength $late] != 1} {
+      stop "no late path from core_rst_n to $name"
     }
-    # Offsets of the sampling point: data arrival less clock arrival, at both ends of its range
     set setup [sta::time_sta_ui [$late margin]]
-    set hold [sta::time_sta_ui [$early margin]]
     set high [expr {[sta::time_sta_ui [$late data_arrival_time]] - [sta::time_sta_ui [$late target_clk_delay]]}]
+    set early [find_timing_paths -from $resets -to $pin -path_delay min]
+    if {[llength $early] != 1 || ![$early is_check]} {
+      stop "no early path with a hold check from core_rst_n to $name"
+    }
+    set hold [sta::time_sta_ui [$early margin]]
     set low [expr {[sta::time_sta_ui [$early data_arrival_time]] - [sta::time_sta_ui [$early target_clk_delay]]}]
     lappend rows [format "%s %.1f %.1f %.1f %.1f" $name $low $high $setup $hold]
     if {$latest eq "" || $high > [lindex $latest 1]} {
