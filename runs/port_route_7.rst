@@ -68,6 +68,9 @@ passed only because synthesis happened not to fold the reset into logic that rea
 output. As a trial outside the flow, a techmap ahead of ``dfflibmap`` that turns every
 synchronous-reset flop into a plain flop behind an AND2 (OR2 for a set) of the reset and its data
 made the synthesized partition pass all five control outputs, for 855 more cells (26,401) and
-39.4 um2 more area (4,340.7 um2, +0.9%). The flow does not have it yet: it changes every level's
+39.4 um2 more area (4,340.7 um2, +0.9%). The tile's synthesized netlist fails the same way with
+the partition's (16 of 17 control outputs unknown, every tx_valid and tx_last), and with the same
+techmap on both levels it passes 17 of 17, for 748 more cells at the top (24,545) and 60.2 um2
+(+0.1%). The flow does not have it yet: it changes every level's
 netlist, and so needs a new layout of both levels, which this run did not have time for. The
 miss stands in ``signoff/pending`` as ``port_reset_unknowns``.
