@@ -42,7 +42,7 @@ endef
 
 # Synthesis
 $(PORT_BUILD)/synth.inputs: port-force
-	$(call port_hash_inputs,$(PORT_RTL) designs/$(PORT).json flow/common/synth.tcl flow/common/abc_speed.script flow/common/platform.tcl $(PORT_SETUP),yosys -V)
+	$(call port_hash_inputs,$(PORT_RTL) designs/$(PORT).json flow/common/synth.tcl flow/common/reset_last.v flow/common/abc_speed.script flow/common/platform.tcl $(PORT_SETUP),yosys -V)
 
 $(PORT_BUILD)/synth.v: $(PORT_BUILD)/synth.inputs
 	TMPDIR=/tmp DESIGN_SETUP=$(PORT_SETUP) yosys -q -c flow/common/synth.tcl -l $(PORT_BUILD)/synth.log

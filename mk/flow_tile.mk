@@ -46,7 +46,7 @@ endef
 # Synthesis, with the partitions and SRAMs as black boxes. It reads only the file list of
 # design.json, so the bench's entries there do not rebuild the tile.
 $(TILE_BUILD)/synth.inputs: $(TILE_PORT_LEF) tile-force
-	$(call tile_hash_inputs,$(TILE_RTL) flow/common/synth.tcl flow/common/abc_speed.script $(TILE_COMMON) $(TILE_PORT_VIEWS),yosys -V; jq -c .files design.json)
+	$(call tile_hash_inputs,$(TILE_RTL) flow/common/synth.tcl flow/common/reset_last.v flow/common/abc_speed.script $(TILE_COMMON) $(TILE_PORT_VIEWS),yosys -V; jq -c .files design.json)
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.inputs
 	$(TILE_ENV) yosys -q -c flow/common/synth.tcl -l $(TILE_BUILD)/synth.log

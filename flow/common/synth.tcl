@@ -66,6 +66,10 @@ foreach flop [split [tee -q -s result.string select -list t:*DFF*] \n] {
 yosys cd
 opt -purge
 
+# Synchronous resets kept in front of their flops, so that ABC cannot fold them into feedback
+techmap -map flow/common/reset_last.v
+opt_clean
+
 # Flops, then logic, against the slow corner
 set seq_lib [lsearch -inline $cell_libs *_SEQ_[lindex $vt_list 0]_*]
 dfflibmap -liberty $seq_lib {*}$dont_use_args
