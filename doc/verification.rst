@@ -369,9 +369,14 @@ The whitebox probe runs in CI (``make bench-probe``) but in no signoff check, so
 counts its five mutants as survivors. A counter carries into its upper bits only in runs with
 enough events of that counter (port 2's RX_DROP_FRAMING reaches bit 30 only in errors).
 
-Gate-level simulation of the synthesized and final netlists (signoff's gatesim) has not been run
-yet, nor the scan shift and four-state reset simulations on final netlists. Both own simulations
-(``make scan-shift``, ``make reset-unknowns``) have passed on placed netlists.
+Signoff's gatesim runs the bench on the synthesized and final netlists from random and all-ones
+starts, never from unknowns, so only the own four-state reset simulation (``make
+reset-unknowns``) shows a flop that reset leaves unknown. It also shows an unknown that only the
+simulation keeps: when synthesis folds a synchronous reset into logic that reads the flop's own
+output, such as ``D = (Q | a) & !(Q & b)``, the flop is 0 in reset in the hardware but unknown in
+the simulation. Synthesis therefore keeps each synchronous reset as the last gate in front of its
+flop (run port_route_7). Flops whose enable comes before their reset keep the folded form, and a
+simulation that starts them unknown may keep that unknown while they are not enabled.
 
 Own clock and area reports
 --------------------------

@@ -1,0 +1,49 @@
+Tile rebuilt on the RTL without resets on its held words
+=========================================================
+
+The build folder under /var/cache was empty at the start of this session. The RTL changed at
+commit e7b2816 for three faults found by reasoning on the routed tile, each with a testbench check
+that fails on the earlier RTL:
+
+=============================================  =============================================  ==========================================
+fault                                          mend                                           check, on the earlier RTL (ebed7af)
+=============================================  =============================================  ==========================================
+FIFO words cleared by the write end's reset    storage without reset, written only out of     probe's FIFO word check (``make
+while the read end still reads them            reset                                          bench-probe``): 6 runs fail, 70 errors in
+                                                                                              reset_core alone
+a held read of ID acknowledged with 0 after    the register port's request fields and         ``+test=reset_cfg_read``: 18 of 20 ID reads
+a cfg_rst_n between c2 and c4                  response without reset                         and 9 of 10 route reads acknowledged with 0
+the egress capture assertion fires in scan     every assertion off while scan_mode is 1 and   ``+test=shift_assertions``: stops at the
+shift                                          until its domain's next reset                  second scan_clk edge in every partition
+=============================================  =============================================  ==========================================
+
+The two new runs ride on existing bench entries (``+test=reset_cfg +also=reset_cfg_read`` and
+``+test=scan_capture +also=shift_assertions``), since sign-off takes at most twelve runs. On the
+current RTL every run passes in ``make bench`` and ``make bench-probe``. Sign-off's function
+checks on the new RTL before the new runs (``--only lock,design,bench,mutants,coverage``) gave
+mutants 27 of 30 and 20 of 20 and coverage 100% of lines and branches, as before.
+
+The flow changed with it: the tile's hand-off views (``make abstract-tile``, ``make
+handoff-tile``), the check of the core_rst_n synchronizers' spread (``make check-reset-spread``,
+with the SDC's comment on the reset bound corrected), the tile's synthesis hashing only
+design.json's file list, and the tile's clocks without a driving cell when its views are written.
+
+First tries
+-----------
+
+The tile's first build on the partition of run port_route_7 stopped in the floorplan::
+
+   south partition row at y = 4.056 um (M4 tracks from 0.012 um, pitch 0.048 um)
+   [ERROR FLW-0814] no place for pin port4_rst_n
+
+The south row's track-aligned origin now lies 24 nm above edge_y, and the test for a pin on the
+south edge still measured from edge_y plus 10 nm. It now measures from the row's real origin
+(commit 2066235), and the second build went through the floorplan and power grid into placement.
+
+That build was stopped in placement, after an hour, when the partition's four-state reset
+simulation failed on run port_route_7's netlist (wr_req and wr_dest unknown after reset) and the
+tile's synthesized netlist failed with it, 16 of 17 control outputs unknown (every tx_valid and
+tx_last). The cause lay in synthesis, which folded synchronous resets into logic that reads the
+flop's own output (run port_route_7). Synthesis now keeps every synchronous reset as an AND2 or
+OR2 in front of its flop (commit 371ec54), and with it the tile on both synthesized netlists
+passes 17 of 17. Both levels were then built again, the partition as run port_route_8.

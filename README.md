@@ -46,69 +46,31 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 Figures marked as estimates rest on placement parasitics, the partition's abstract and the SRAMs'
 typical-only views.
 
-The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS on its routed
-GDS in both modes (run port_route_2), and rebuilding it from an empty build folder gave the same
-figures three times (runs release_1, release_2 and release_3, the last by `make signoff` on a
-clean clone). Rebuilt with the shift repair for skew between its clock pins, it passed again
-(27 passed, run port_route_3), and once more, with the same figures, when it was rebuilt from an
-empty build folder (run port_route_4), and again with its detailed route on 14 threads in place
-of 8, which gave the same layout in 37 minutes against 50 (run port_route_5). Rebuilt once more from an empty build folder, it passed
-again with the same figures and the same layout (run port_route_6). What passes on every landing is the CI set below:
-the locked limits, the design description, all twelve bench runs on the RTL, mutants and coverage,
+The partition column is of the current RTL and flow (run port_route_8). The tile column is of the
+previous layout, built from the RTL before commit e7b2816 and the flow before commit 371ec54 (runs
+tile_route_12 and tile_route_13). Since then the clock-crossing FIFOs' storage and the register
+port's held request fields and response have lost their reset, every RTL assertion turns off in
+test mode, synthesis keeps each synchronous reset in front of its flop, and the flow writes the
+tile's hand-off views and checks the spread of the core reset synchronizers. The tile of the
+current RTL and flow has not been routed yet (run tile_route_14).
+
+The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS in both modes
+on the routed GDS of run port_route_8 (PORT_PASSED passed), and its own clock report, flat timing,
+scan shift and four-state reset simulation pass. Its own area report misses only its utilization
+(PORT_UTIL% against 52%). What passes on every landing is the CI set below: the locked limits, the
+design description, all twelve bench runs on the RTL, mutants and coverage, the whitebox probe,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
 
-The tile is routed but not signed off. It was rebuilt with every fix of its first sign-off run by
-`make signoff` on a clean clone of commit c528002 (runs release_4 and tile_route_6, records under
-`runs/`): placed routability-driven, global route at zero overflow after 19 rounds, detailed
-route clean after 11 rounds (1 h 15 min on 12 threads), and a GDS that holds the routed partition
-eight times. In the same run the partition passed its sign-off again. The tile's whole sign-off
-run on that database did not finish: the machine was replaced before it ended and its build
-folder was lost, so the tile's rows above that name tile_route_6 come from the flow's own
-extracted timing and the own reports. The tile's sign-off items in `signoff/pending` carry the
-figures of the whole run tile_route_13 on the GDS of run tile_route_12.
-
-The tile has since been rebuilt on the partition of run port_route_3, and the flow now gives the
-core tree's early leaves delay chains (run tile_clock_10), which brought the top's register spread
-from 239.1 to 97.8 ps at the tree stage and to 86.4 ps at global route (run tile_route_8). With
-the layers derated by 0.20 instead of 0.25 the first global route reaches zero overflow after 8
-rounds, against 22 (runs tile_route_9 and tile_route_8), and setup repair is kept from removing
-buffers (commit d9d79fe, after tile_route_8's repair removed one on read-data bit 55 and ended at
--421.5 ps). The databases of runs tile_route_9 to tile_route_11 were lost with their build folder
-before their detailed routes ended; each rebuild repeated the earlier figures exactly.
-
-Run tile_route_12, the fourth rebuild from an empty build folder and the first with the
-row-crossing mend for nets of any pin count (commit 54b311d), took the tile from synthesis to GDS
-in 3 h 55 min: placement 43 minutes, the trees 7, the global route 79 (its first route 66.5) and
-the detailed route 81 on 14 threads, clean after ten iterations. The global route ended at
--15.7 ps setup and +10.0 ps hold, with hold buffers at 8.31% of the top's area (estimates). Routed
-and extracted, the flow's own timing reads -167.1 ps setup (TNS -68,776.9 ps) and -5.5 ps hold:
-the same drop of about 150 ps from the global route as in tile_route_6, on the write-data wires
-from the partitions into the banks, whose repeaters carry 1.4 to 1.7 times the load that the
-estimate gave them (`make compare-paths-tile`), while the tile's wires as a whole carry 1.14
-times the platform's per-layer capacitance (`make fit-rc-tile`). Trials from that run's tree
-database showed that the first global route's hour is the resistance-aware step, which runs only
-once the rounds have cleared the overflow: the plain route takes 23 minutes but leaves setup at
--112.7 ps after the stage's repair, against -15.7 ps (run tile_route_12).
-
-The tile's first whole sign-off run on a database of the current flow ran on the GDS of run
-tile_route_12 (run tile_route_13, 1 h 46 min at `-j 8`). It passed 22 checks, among them bench,
-gatesim, equiv, rtl, routing, power (154.0 mW), macros, grid and levels, and left open slack
-(setup -167.1 ps, hold -5.5 ps in func and -32.2 ps in shift), electrical (677 pins over the
-320 ps transition limit at SS, four scan_out ports with no buffer), clocks (clock slew 89.7 ps
-against 60 ps at TT on 5 pins), ir (VDD 3.30%, VSS 1.80% at the queue RAM) and lvs wells. Its
-three failures were of the project's files: a crossing entry for scan_out that signoff 1.6 no
-longer needs (it leaves scan paths out), a pending row for M7.W.2 that nothing fails any more,
-and `runs/signoff.csv`, which still held tile_route_4's figures; the first two are removed. The
-first routed tile's run (tile_route_4) had found two more faults of the project's files, since
-fixed (the partition's vias replacing the tile's in the GDS, and the resets into the partitions
-without a listed crossing scheme). Sign-off's lvs `wells` item counts only the tile's own tap
-cells and so lists the partitions' 1,024 row wells, whose taps lie in the partition's GDS. That
-item stays open as a `tool:` row, and `make check-wells-tile` (`scripts/check_wells.py`, with bad
-cases in CI) stands in for it: every n-well piece of the tile's GDS, the partitions' included,
-touches a tap. Retried on the GDS of run tile_route_12, alone and in the whole run tile_route_13,
-sign-off's item listed the same 1,024 wells, and `make check-wells-tile` passed again (4,102
-n-well pieces, none without a tap).
+The tile is not signed off. The last whole sign-off run of a routed tile (run
+tile_route_13, on the GDS of run tile_route_12, 1 h 46 min at `-j 8`) passed 22 checks, among
+them bench, gatesim, equiv, rtl, routing, power (154.0 mW), macros, grid and levels, and left
+open the slack, electrical, clocks, ir and lvs items listed below. Sign-off's lvs `wells` item
+counts only the tile's own tap cells and so lists the partitions' 1,024 row wells, whose taps lie
+in the partition's GDS. That item stays open as a `tool:` row, and `make check-wells-tile`
+(`scripts/check_wells.py`, with bad cases in CI) stands in for it: every n-well piece of the
+tile's GDS, the partitions' included, touches a tap (4,102 pieces on the GDS of run
+tile_route_12).
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
@@ -117,10 +79,17 @@ asynchronous inputs, since no register stores them with scan_en at 1. The tile's
 needs M7 free over the partitions, the clock nets on the default rule, the nets that had no
 L-shaped route past a partition mended (run tile_route_1), every partition and top pin on its
 routing track, resistance-aware layer assignment (run tile_route_2) and, with the transition
-limit's buffers, routability-driven placement (runs tile_route_5 and tile_place_6).
+limit's buffers, routability-driven placement (runs tile_route_5 and tile_place_6). Its first
+global route's hour is the resistance-aware step, worth about 100 ps of setup after repair (run
+tile_route_12).
 
 Open, with the run that measured it:
 
+- The tile of the current RTL and flow has not been routed or signed off. A rebuild of both levels
+  with the tile's sign-off run does not fit in one working session: the partition takes about
+  45 minutes, the tile 3 h 55 min to GDS and its views, and the tile's sign-off run 1 h 46 min
+  (runs port_route_6, tile_route_12, tile_route_13). The partition's views could be committed and
+  checked by sign-off's `rebuilt` item, so that the tile need not wait for the partition.
 - Setup misses by 167.1 ps at SS on the write-data wires from the partitions into the banks and
   the read-data wires into the partitions (sign-off's whole run tile_route_13 and the flow's
   extracted timing; -182.4 ps flat across the hierarchy, 5,736 endpoints), against -15.7 ps at
@@ -130,45 +99,39 @@ Open, with the run that measured it:
   extraction, RVT-to-LVT swaps alone take setup to +4.0 ps (3,277 swaps, trial in run
   tile_route_13). The flow's ECO stage (`make eco-tile`: swaps and hold buffers in both modes and
   output-port buffers, then the tile routed again from its guides) does that in both modes in
-  about 8 minutes before the route. With a transition repair in it as well, its route converged
-  slowly (19,513 violations after seven iterations and 2 h 26 min, against 0 after ten in the
-  route stage). Without that repair, the route matched the route stage's first two iterations
-  (68,991 and 17,102 violations, against 68,655 and 16,811), and the session now leaves it out.
-  That route has not been run to its end, so the final stage takes the ECO only with `TILE_ECO=1`,
-  and it is not signed off (run tile_route_13).
-- A rebuild of both levels with the tile's sign-off run does not fit in one working session: the
-  partition takes about 45 minutes, the tile 3 h 55 min to GDS, and the tile's sign-off run 1 h
-  46 min (runs port_route_6, tile_route_12, tile_route_13). The first global route's hour is the
-  resistance-aware step, worth about 100 ps of setup after repair (run tile_route_12), and stays.
-  The partition's views could be committed and checked by sign-off's `rebuilt` item, so that the
-  tile need not wait for the partition.
+  about 8 minutes before the route, but its route has not been run to its end, so the final stage
+  takes the ECO only with `TILE_ECO=1` (run tile_route_13).
 - The partitions' core_clk pins at 350.5 to 365.1 ps against 310 ps (flat, SS). Three tree
   designs have missed it; the root at the north-edge mux is about 430 um from the farthest pins
   (runs tile_route_12, tile_clock_9).
-- core_clk spread across the hierarchy of 224.2 ps against 100 ps (flat, SS; 282.3 ps before the
-  early leaves got delay chains, run tile_route_6). The top's own registers spread 84.9 ps and the
-  memories' clock pins lie at 330.5 to 533.9 ps (run tile_route_12).
+- core_clk spread across the hierarchy of 224.2 ps against 100 ps (flat, SS). The top's own
+  registers spread 84.9 ps and the memories' clock pins lie at 330.5 to 533.9 ps (run
+  tile_route_12).
 - In shift the top misses hold by 32.2 ps at FF on 208 endpoints of its own (flat; the global
   route repairs func hold only), and setup by 94.4 ps at SS on `core_rst_n` into `u_port7`'s
-  reset synchronizer (the flow's timer, on the partition's abstract, reads +39.5 ps); sign-off reads
-  shift hold -32.2 ps at FF and -15.2 ps at SS; the tile delivers each partition's port_clk 143.6 to 211.2 ps after its
-  core_clk in shift, against the 100 ps that the partition's repair allows, although hold inside
-  the partitions now holds (+12.7 ps at FF, against -84.3 ps before that repair) (run
-  tile_route_12).
+  reset synchronizer (the flow's timer, on the partition's abstract, reads +39.5 ps). Sign-off
+  reads shift hold -32.2 ps at FF and -15.2 ps at SS. The tile delivers each partition's
+  port_clk 143.6 to 211.2 ps after its core_clk in shift, against the 100 ps that the partition's
+  repair allows, although hold inside the partitions holds (+12.7 ps at FF) (run tile_route_12).
 - Routed hold in func misses by 5.5 ps at FF on three scan inputs of the top (run tile_route_12).
 - Static IR drop at the queue RAM: VDD 3.30% and VSS 1.80% against 1.5% (run tile_route_13).
 - 677 pins over the 320 ps transition limit at SS, four scan_out ports driven by a partition pin
   with no buffer, and clock slew of 89.7 ps against 60 ps at TT on five of the register port's
   clock pins (run tile_route_13).
-- 248 markers of the M4 spacing rule in the whole run tile_route_13 (294 in tile_route_4) at the memories' west edges, where the kit's abstract puts
-  each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
-  Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
-- The routed partition fills 60.25% of its core against the 52% that sized it (run port_route_3).
+- 248 markers of the M4 spacing rule in the whole run tile_route_13 at the memories' west edges,
+  where the kit's abstract puts each signal pin 24 nm from a supply stripe and the tile's wire
+  into the pin ends 36 nm from it. Drawing the pins on the pin datatype alone gave the same
+  markers (run tile_route_4).
+- The routed partition fills PORT_UTIL% of its core against the 52% that sized it (run
+  port_route_8).
 - Three mutants survive the tile's bench and two the partition's own draw in sign-off's mutants
   check. Sign-off's bench drives the pins only, and none of the five shows there. Each is caught
   by a whitebox check of the bench wrapper that `make bench-probe` runs in CI, seen to fail on its
   mutant in a copy of the RTL; sign-off does not count that wrapper
   ([doc/verification.rst](doc/verification.rst), Whitebox probe).
+- A run given `+verilator+error+limit+N` goes on past failed RTL assertions and can end with
+  BENCH PASS, and no check shows that the RTL's assertions come back on after test mode
+  ([doc/verification.rst](doc/verification.rst)).
 
 ## RTL freeze
 
