@@ -2,19 +2,19 @@ name,figure,value
 sms_port,bench_throughput_gbps,425.01
 sms_port,bench_workload_end_ns,2553.1
 sms_port,bench_workload_start_ns,1563.1
-sms_port,cell_area_um2,5733.79
-sms_port,core_area_um2,9547.68
-sms_port,die_area_um2,10000
+sms_port,cell_area_um2,5778.84
+sms_port,core_area_um2,9611.21
+sms_port,die_area_um2,10064.9
 sms_port,excepted_endpoints,318
 sms_port,exceptions,12
-sms_port,hold_slack_ns,0.007694
+sms_port,hold_slack_ns,0.006735
 sms_port,max_delays_ns,10.941
 sms_port,period_ns,0.941
-sms_port,power_mw,3.93207
-sms_port,setup_slack_ns,0.023949
-sms_port,synth_cells,25546
+sms_port,power_mw,3.91303
+sms_port,setup_slack_ns,0.015699
+sms_port,synth_cells,26646
 sms_port,timed_endpoints,38746
-sms_port,wire_length_um,197813
+sms_port,wire_length_um,196371
 sms_tile,bench_throughput_gbps,425.01
 sms_tile,bench_workload_end_ns,2553.1
 sms_tile,bench_workload_start_ns,1563.1

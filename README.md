@@ -25,23 +25,23 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +11.2 ps signed off (port_route_6) | -167.1 ps in sign-off's whole run (1,734 of 19,678 endpoints) and in the flow's extracted timing, -15.7 ps at global route (estimate); flat across the hierarchy -182.4 ps (5,736 endpoints, TNS -332,815.7 ps); RVT-to-LVT swaps on the routed database reach +4.0 ps on its extraction before rerouting (trial) | port_route_6, tile_route_12, tile_route_13 |
-| hold at FF | slack >= 0 | +4.0 ps signed off; in shift it holds with either clock pin up to about 100 ps late | sign-off: func -5.5 ps (3 endpoints), shift -32.2 ps at FF (13 endpoints), -15.2 ps at SS; flat: func -5.5 ps (3 top scan inputs), shift -32.2 ps in the top (208 endpoints), inside the partitions +12.7 ps in shift (-84.3 ps before their skew repair, tile_route_6) | port_route_3, tile_route_12, tile_route_13 |
+| core clock, setup | 941 ps, slack >= 0 | +15.7 ps signed off (port_route_8) | -167.1 ps in sign-off's whole run (1,734 of 19,678 endpoints) and in the flow's extracted timing, -15.7 ps at global route (estimate); flat across the hierarchy -182.4 ps (5,736 endpoints, TNS -332,815.7 ps); RVT-to-LVT swaps on the routed database reach +4.0 ps on its extraction before rerouting (trial) | port_route_6, tile_route_12, tile_route_13 |
+| hold at FF | slack >= 0 | +6.7 ps signed off; in shift it holds with either clock pin up to about 100 ps late | sign-off: func -5.5 ps (3 endpoints), shift -32.2 ps at FF (13 endpoints), -15.2 ps at SS; flat: func -5.5 ps (3 top scan inputs), shift -32.2 ps in the top (208 endpoints), inside the partitions +12.7 ps in shift (-84.3 ps before their skew repair, tile_route_6) | port_route_3, tile_route_12, tile_route_13 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
-| cells | about 26,000 / 18,000 | 26,288 synthesized, 27,985 at global route | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
-| outline | about 1:2 at 52% | 140.8 x 71.3 um, 52% at the floorplan, 60.25% routed | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 203.2 ps | flat 554.7 ps to the latest flop; partition pins 350.5 to 365.1 ps, 191.2 to 192.7 ps inside (func, SS); in shift 951.6 ps | port_route_3, tile_route_12 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 25.0 ps | 24.9 ps inside each partition; 224.2 ps across the hierarchy (func, SS, flat); the top's registers 84.9 ps (flow's routed report) | port_route_3, tile_route_12 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 125.4 ps, 15.8 ps | 113.9 to 121.1 ps inside the partitions; skew 65.0 to 73.3 ps in func, 92.2 to 120.4 ps in shift (SS); in shift each partition's port_clk pin 143.6 to 211.2 ps after its core_clk pin, against the 100 ps its repair allows | port_route_3, tile_route_12 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.81% (func 4.04%, shift 1.77%) | 8.31% routed (func 7.76%, shift 0.55%), own area report | port_route_3, tile_route_12 |
-| SLVT cells | <= 35% | 5.4% of cells | none | port_route_2, tile_route_12 |
+| cells | about 26,000 / 18,000 | 26,646 synthesized (port_route_8) | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
+| outline | about 1:2 at 52% | 140.67 x 71.55 um, 51.96% at the floorplan, 60.13% routed (port_route_8) | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, floorplan of the tile |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 206.6 ps (port_route_8) | flat 554.7 ps to the latest flop; partition pins 350.5 to 365.1 ps, 191.2 to 192.7 ps inside (func, SS); in shift 951.6 ps | port_route_3, tile_route_12 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.0 ps (port_route_8) | 24.9 ps inside each partition; 224.2 ps across the hierarchy (func, SS, flat); the top's registers 84.9 ps (flow's routed report) | port_route_3, tile_route_12 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 119.7 ps, 10.8 ps (port_route_8) | 113.9 to 121.1 ps inside the partitions; skew 65.0 to 73.3 ps in func, 92.2 to 120.4 ps in shift (SS); in shift each partition's port_clk pin 143.6 to 211.2 ps after its core_clk pin, against the 100 ps its repair allows | port_route_3, tile_route_12 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.32% (func 4.24%, shift 1.08%, port_route_8) | 8.31% routed (func 7.76%, shift 0.55%), own area report | port_route_3, tile_route_12 |
+| SLVT cells | <= 35% | 5.14% of cells (port_route_8) | none | port_route_2, tile_route_12 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
 | routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 10 iterations | check-floorplan-port, tile_route_12 |
 | global-route overflow | 0 | 0 | 0 after the first route (8 rounds, 66.5 min, layers derated by 0.20, 12 regions left after five rounds) and after every incremental route (tile_route_12); 246 of the 258 regions left after five rounds were one scan_mode net across a partition row, which the flow now mends (tile_route_11); at 0.25, 22 rounds (3 h 17 min) with the leaf delays | port_clock_1, tile_route_12, tile_route_11, tile_route_8 |
-| static IR drop | <= 1.5% per level (3% in all) | 0.19%, passes sign-off's ir check | VDD 3.30%, VSS 1.80% at the queue RAM (sign-off's ir check, open; 6.15% and 3.81% in tile_route_4) | port_route_2, release_1, tile_route_13 |
+| static IR drop | <= 1.5% per level (3% in all) | 0.23%, passes sign-off's ir check (port_route_8) | VDD 3.30%, VSS 1.80% at the queue RAM (sign-off's ir check, open; 6.15% and 3.81% in tile_route_4) | port_route_2, release_1, tile_route_13 |
 | mutants | 26 of 30 and 14 of 20 | own draw: 29 of 30 and 19 of 20 | 27 of 30 and 20 of 20 | signoff runs with mutants on 26 December (port_route_3, signoff-function) |
-| coverage | 90% lines and branches | 100% lines and branches | same bench | signoff-function, 25 December |
+| coverage | 90% lines and branches | own bench: 97.1% of lines, 97.2% of branches | 100% of lines and branches | port_route_8, signoff-function |
 
 Figures marked as estimates rest on placement parasitics, the partition's abstract and the SRAMs'
 typical-only views.
@@ -55,9 +55,9 @@ tile's hand-off views and checks the spread of the core reset synchronizers. The
 current RTL and flow has not been routed yet (run tile_route_14).
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS in both modes
-on the routed GDS of run port_route_8 (PORT_PASSED passed), and its own clock report, flat timing,
+on the routed GDS of run port_route_8 (26 checks passed), and its own clock report, flat timing,
 scan shift and four-state reset simulation pass. Its own area report misses only its utilization
-(PORT_UTIL% against 52%). What passes on every landing is the CI set below: the locked limits, the
+(60.13% against 52%). What passes on every landing is the CI set below: the locked limits, the
 design description, all twelve bench runs on the RTL, mutants and coverage, the whitebox probe,
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
@@ -122,7 +122,7 @@ Open, with the run that measured it:
   where the kit's abstract puts each signal pin 24 nm from a supply stripe and the tile's wire
   into the pin ends 36 nm from it. Drawing the pins on the pin datatype alone gave the same
   markers (run tile_route_4).
-- The routed partition fills PORT_UTIL% of its core against the 52% that sized it (run
+- The routed partition fills 60.13% of its core against the 52% that sized it (run
   port_route_8).
 - Three mutants survive the tile's bench and two the partition's own draw in sign-off's mutants
   check. Sign-off's bench drives the pins only, and none of the five shows there. Each is caught
