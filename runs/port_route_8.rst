@@ -49,3 +49,5 @@ Own checks on the routed partition, after the sign-off run:
   the cells.
 - ``make flat-timing-port``: PASS in both modes at SS and FF.
 - ``make scan-shift-port``: PASS, both chains (201 and 202 bits out).
+- ``make flat-timing-selftest``: 9 of 9 cases as expected, among them the reset-spread cases on
+  this partition (its pair within the limit, and the case with core_clk at 20 ps failing).

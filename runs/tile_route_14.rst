@@ -47,3 +47,15 @@ tx_last). The cause lay in synthesis, which folded synchronous resets into logic
 flop's own output (run port_route_7). Synthesis now keeps every synchronous reset as an AND2 or
 OR2 in front of its flop (commit 371ec54), and with it the tile on both synthesized netlists
 passes 17 of 17. Both levels were then built again, the partition as run port_route_8.
+
+The tile's build on the partition of run port_route_8 started at 02:17 on commit 371ec54's flow:
+synthesis gave 24,551 cells (23,797 without the reset gates), and the floorplan, with the
+partition now 140.67 x 71.55 um, gave a die of 594.99 x 351.294 um with the south row at
+4.074 um. Placement was running at landing, in its routability rounds (1,096.6 of overflow after
+12 rounds), so no figure of this layout is claimed here. The tile still needs about 4 hours to
+its GDS and views, and then its whole sign-off run (1 h 46 min in run tile_route_13), the
+reset-spread check, the hand-off check and the own checks.
+
+The hand-off check was seen to fail while the tile had no final views: ``make -o abstract-tile
+handoff-tile`` listed the tile's GDS, LEF, four Liberty models, netlist and SPEF as missing
+(``hand-off views: 8 missing``) and stopped with an error.
