@@ -148,9 +148,9 @@ and `design.json` only in its list of bench runs.
 ## Building and testing
 
 The test command is `make test`. It is what CI runs (`.ci/run`), and it took 12 minutes on this
-machine's 15 cores (a clean clone, with an empty HOME; 14 minutes at low priority beside the tile's
-ECO route, run tile_route_13). It stops at the partition's placement:
-the partition's detailed route alone takes over two hours, so routing, GDS and the abstracts of
+machine's 15 cores (a clean clone, with an empty HOME), and 23.5 minutes at low priority beside the
+partition's detailed route (commit 8a3391d). It stops at the partition's placement:
+the partition's detailed route alone takes over half an hour, so routing, GDS and the abstracts of
 the routed partition are built by `make signoff`, not by CI. It runs, and counts as passed or failed:
 
 | step | what it runs |
