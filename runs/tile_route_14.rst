@@ -5,17 +5,15 @@ The build folder under /var/cache was empty at the start of this session. The RT
 commit e7b2816 for three faults found by reasoning on the routed tile, each with a testbench check
 that fails on the earlier RTL:
 
-=============================================  =============================================  ==========================================
-fault                                          mend                                           check, on the earlier RTL (ebed7af)
-=============================================  =============================================  ==========================================
-FIFO words cleared by the write end's reset    storage without reset, written only out of     probe's FIFO word check (``make
-while the read end still reads them            reset                                          bench-probe``): 6 runs fail, 70 errors in
-                                                                                              reset_core alone
-a held read of ID acknowledged with 0 after    the register port's request fields and         ``+test=reset_cfg_read``: 18 of 20 ID reads
-a cfg_rst_n between c2 and c4                  response without reset                         and 9 of 10 route reads acknowledged with 0
-the egress capture assertion fires in scan     every assertion off while scan_mode is 1 and   ``+test=shift_assertions``: stops at the
-shift                                          until its domain's next reset                  second scan_clk edge in every partition
-=============================================  =============================================  ==========================================
+- FIFO words were cleared by the write end's reset while the read end still read them. The
+  storage now has no reset and is written only out of reset. On the earlier RTL the probe's FIFO
+  word check fails 6 runs, with 70 errors in reset_core alone.
+- A held read of ID was acknowledged with 0 after a cfg_rst_n between c2 and c4. The register
+  port's request fields and response now have no reset. On the earlier RTL reset_cfg_read saw 18
+  of 20 ID reads and 9 of 10 route reads acknowledged with 0.
+- The egress capture assertion fired in scan shift. Every assertion is now off while scan_mode is
+  1 and until its domain's next reset. On the earlier RTL shift_assertions stops at the second
+  scan_clk edge in every partition.
 
 The two new runs ride on existing bench entries (``+test=reset_cfg +also=reset_cfg_read`` and
 ``+test=scan_capture +also=shift_assertions``), since sign-off takes at most twelve runs. On the
