@@ -122,9 +122,27 @@ $(TILE_BUILD)/global_route.odb: $(TILE_BUILD)/global_route.inputs
 $(TILE_BUILD)/route.inputs: $(TILE_BUILD)/global_route.odb tile-force
 	$(call tile_hash_inputs,$(TILE_BUILD)/global_route.odb flow/$(TILE)/route.tcl constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
 
+# A route that ends with violations leaves route_failed.odb, and the mend (route_mend.tcl) routes
+# the nets named in route_drc.rpt again. A route_failed.odb newer than route.inputs is the route of
+# these same inputs (route.inputs is rewritten only when their content changes), so it is taken
+# again rather than routed for another 2 h 34 min (run tile_route_14). route_mend.tcl is not among
+# the hashed inputs, so that a change to it does not route the whole tile again: after a change,
+# delete routed.odb to mend again.
 $(TILE_BUILD)/routed.odb: $(TILE_BUILD)/route.inputs
-	$(call tile_openroad,openroad,flow/$(TILE)/route.tcl,$(TILE_BUILD)/route.log)
+	@rm -f $@
+	@if [ -f $(TILE_BUILD)/route_failed.odb ] && [ $(TILE_BUILD)/route_failed.odb -nt $(TILE_BUILD)/route.inputs ]; then \
+	  echo "route_failed.odb is the route of these inputs: it goes to the mend"; \
+	else \
+	  rm -f $(TILE_BUILD)/route_failed.odb; \
+	  $(TILE_ENV) openroad -no_init -exit flow/$(TILE)/route.tcl > $(TILE_BUILD)/route.log 2>&1 || test -f $(TILE_BUILD)/route_failed.odb || \
+	    { grep -v STA-1212 $(TILE_BUILD)/route.log | tail -20; exit 1; }; \
+	fi
 	@grep -h router_violations $(TILE_BUILD)/route.log
+	@if [ ! -f $@ ]; then \
+	  $(TILE_ENV) openroad -no_init -exit flow/$(TILE)/route_mend.tcl > $(TILE_BUILD)/route_mend.log 2>&1 || \
+	    { grep -v STA-1212 $(TILE_BUILD)/route_mend.log | tail -20; exit 1; }; \
+	  grep -h "route mend\|router_violations" $(TILE_BUILD)/route_mend.log; \
+	fi
 
 # ECO on the routed database, one mode a session: threshold-voltage swaps for setup and hold
 # buffers on the extracted parasitics, then a detailed route of the whole tile from its guides.
