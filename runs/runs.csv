@@ -70,4 +70,7 @@ tile_route_13_eco,sms_tile,eco,393ef36,4.0,0,10.0,0,19513,,,runs/tile_route_13.r
 tile_route_13_eco_trial,sms_tile,eco,bf8ac7b,4.0,0,10.0,0,,,,runs/tile_route_13.rst
 port_route_7,sms_port,signoff,07c837e,23.9,0,7.7,0,0,5733.8,25546,runs/port_route_7.rst
 port_route_8,sms_port,signoff,371ec54,15.7,0,6.7,0,0,5778.8,26646,runs/port_route_8.rst
-tile_route_14,sms_tile,pdn,371ec54,,,,,,,24551,runs/tile_route_14.rst
+tile_route_14,sms_tile,synth,371ec54,,,,,,,24551,runs/tile_route_14.rst
+tile_route_14,sms_tile,cts,371ec54,6.1,0.0,2.4,,,7101.1,,runs/tile_route_14.rst
+tile_route_14,sms_tile,global_route,371ec54,1.0,0.0,3.5,0,,7174.7,,runs/tile_route_14.rst
+tile_route_14,sms_tile,route,371ec54,,,,0,2,,,runs/tile_route_14.rst

@@ -49,10 +49,76 @@ passes 17 of 17. Both levels were then built again, the partition as run port_ro
 The tile's build on the partition of run port_route_8 started at 02:17 on commit 371ec54's flow:
 synthesis gave 24,551 cells (23,797 without the reset gates), and the floorplan, with the
 partition now 140.67 x 71.55 um, gave a die of 594.99 x 351.294 um with the south row at
-4.074 um. Placement was running at landing, in its routability rounds (1,096.6 of overflow after
-12 rounds), so no figure of this layout is claimed here. The tile still needs about 4 hours to
-its GDS and views, and then its whole sign-off run (1 h 46 min in run tile_route_13), the
-reset-spread check, the hand-off check and the own checks.
+4.074 um. Placement was running when that session ended, and the run died with it.
+
+The build on the partition of run port_route_8
+----------------------------------------------
+
+The build folder survived into the next session with the databases up to the power grid.
+``make build-tile`` on commit cb5b640 (the flow of commit 371ec54) took the tile from placement
+to the detailed route, alone on the machine apart from one CI run during placement. Every line of
+make's output was stamped with the time it was written.
+
+=====================  =========  ==============================================================
+stage                  minutes    tile_route_12
+=====================  =========  ==============================================================
+placement              71         42.8 (26 routability rounds here, ending at weighted congestion
+                                  1.10 without reaching the target)
+trees (func, shift)    9          6.7
+global route           83         78.9
+detailed route         157        81 (14 threads in both)
+=====================  =========  ==============================================================
+
+==============================================  ==================  ==================
+figure (flow, func, SS setup / FF hold)         after the trees     global route
+==============================================  ==================  ==================
+setup WNS / TNS                                 +6.1 / 0 ps         +1.0 / 0 ps
+hold WNS / TNS                                  +2.4 / 0 ps         +3.5 / 0 ps
+partitions' core_clk pins (SS)                  381.2 to 382.8 ps   318.6 to 320.5 ps
+top registers' core_clk spread (SS)             78.2 ps             89.8 ps
+memories' clock pins (SS)                       400.7 to 592.2 ps   363.0 to 549.2 ps
+hold buffers, share of the top's cell area      8,594, 8.82%        9,085, 9.23%
+top's cell area                                 7,101.1 um2         7,174.7 um2
+==============================================  ==================  ==================
+
+The global route had no overflow after its first route or after either incremental route, and
+ended with both setup and hold met on its estimate, where tile_route_12 ended at -15.7 ps. These
+are estimates: tile_route_12 lost 151 ps of setup from its global route to its extraction, on
+write-data repeaters whose routed load was 1.4 to 1.7 times the estimate.
+
+The detailed route ran from 06:53 to 09:30 (2 h 34 min in the router, against 1 h 19 min in
+tile_route_12 on the same thread count). Its violations by iteration were 53,944, 10,253,
+7,781, 284, 43, 24, 21, 20, 20 and 3 at the tenth; from there 3, then 2 from the 44th, stayed
+to the router's last iteration, so the stage stopped with FLW-0850 and wrote
+``route_failed.odb``::
+
+   violation type: Metal Spacing
+        srcs: inst:u_port4 net:scan_clock_port4_clk
+        bbox = (144.6710, 58.5600) - (144.6930, 58.5920) on Layer M6
+   violation type: Lef58SpacingEndOfLine
+        srcs: inst:u_port4 net:scan_clock_port4_clk
+        bbox = (144.6710, 58.5600) - (144.6930, 58.5920) on Layer M6
+
+``scan_clock_port4_clk`` joins two buffers of the top's scan clock distribution for port 4
+(``clkbuf_scan_port4_clk`` to ``clkbuf_scan_port4_clk_1``); it does not enter the partition.
+u_port4 ends at x = 144.702 um, so the marker lies 9 to 31 nm inside the partition's outline,
+between the top's M6 wire and the M6 obstruction of the partition's abstract. The router's own
+repair kept the wire where it lay from its 44th iteration to its last.
+
+The route mend
+--------------
+
+The flow now has a mend (``flow/sms_tile/route_mend.tcl``): when the route ends with violations,
+it takes away the wires of every net named in ``route_drc.rpt`` and routes those nets again from
+their guides with every other wire kept, and fails if violations remain. ``make`` takes a
+``route_failed.odb`` newer than ``route.inputs`` as the route of the same inputs and goes straight
+to the mend, so the 2 h 34 min route is not run again. The mend was started by hand on this
+run's ``route_failed.odb`` at 09:32; its router found no violation in the first 20% of its first
+iteration by 09:42, about 3.3 minutes for each tenth. It was still running at landing, so no
+routed or extracted figure of this layout, no sign-off run and no own check of it is claimed
+here. The remaining steps are the mend, the final stage (about 20 minutes), GDS, picture and the
+tile's views, then the hand-off check, the reset-spread check, the own checks and the whole
+sign-off run (1 h 46 min in run tile_route_13).
 
 The hand-off check was seen to fail while the tile had no final views: ``make -o abstract-tile
 handoff-tile`` listed the tile's GDS, LEF, four Liberty models, netlist and SPEF as missing

@@ -52,7 +52,11 @@ tile_route_12 and tile_route_13). Since then the clock-crossing FIFOs' storage a
 port's held request fields and response have lost their reset, every RTL assertion turns off in
 test mode, synthesis keeps each synchronous reset in front of its flop, and the flow writes the
 tile's hand-off views and checks the spread of the core reset synchronizers. The tile of the
-current RTL and flow has not been routed yet (run tile_route_14).
+current RTL and flow has reached its detailed route (run tile_route_14): its global route had no
+overflow and met setup (+1.0 ps) and hold (+3.5 ps) on its estimate, and the detailed route left
+two violations on one top clock net at u_port4's edge. The flow's route mend
+(`flow/sms_tile/route_mend.tcl`), which routes the nets with violations again, was running on that
+route at landing, so no routed figure, sign-off run or own check of this layout exists yet.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS in both modes
 on the routed GDS of run port_route_8 (26 checks passed), and its own clock report, flat timing,
@@ -85,10 +89,12 @@ tile_route_12).
 
 Open, with the run that measured it:
 
-- The tile of the current RTL and flow has not been routed or signed off. A rebuild of both levels
-  with the tile's sign-off run does not fit in one working session: the partition takes about
-  45 minutes, the tile 3 h 55 min to GDS and its views, and the tile's sign-off run 1 h 46 min
-  (runs port_route_6, tile_route_12, tile_route_13). The partition's views could be committed and
+- The tile of the current RTL and flow has not been routed clean or signed off. Its detailed route
+  took 2 h 34 min and left two violations on `scan_clock_port4_clk` at u_port4's edge (M6
+  spacing); the route mend's first run was under way at landing (run tile_route_14). A rebuild of
+  both levels with the tile's sign-off run does not fit in one working session: the partition
+  takes about 1 h 50 min, the tile about 5 h to its detailed route, and the tile's sign-off run
+  1 h 46 min (runs port_route_8, tile_route_14, tile_route_13). The partition's views could be committed and
   checked by sign-off's `rebuilt` item, so that the tile need not wait for the partition.
 - Setup misses by 167.1 ps at SS on the write-data wires from the partitions into the banks and
   the read-data wires into the partitions (sign-off's whole run tile_route_13 and the flow's
@@ -167,10 +173,12 @@ the routed partition are built by `make signoff`, not by CI. It runs, and counts
 | `early-tile` | `signoff run signoff/sms_tile.toml --early` on the tile |
 
 `make signoff` builds both levels from a clean checkout to GDS and the tile's hand-off views (the
-partition about 45 minutes with its detailed route on 14 threads), checks that every hand-off view
+partition about 1 h 50 min with its detailed route on 14 threads, run port_route_8), checks that every hand-off view
 is there, runs `signoff run` on each and then the project's own checks (clock and area reports,
 flat timing, the reset synchronizers' spread, scan shift, reset simulation and well taps); the
-tile takes about 6 hours of it. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
+tile takes about 7 hours of it. When the tile's detailed route ends with violations, its route
+mend (`flow/sms_tile/route_mend.tcl`) routes the nets named in them again, and the build goes on
+only if none remain. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
 shift and four-state reset simulations. `make eco-tile` runs the tile's ECO on the routed database (threshold-voltage swaps and hold buffers in both modes, then a route of the whole tile from the guides, which the route stage does in 81 minutes, run tile_route_12), and `make TILE_ECO=1 route-tile` takes it into the final stage. `make abstract-tile` writes the routed tile's abstract LEF and its Liberty models for func and
