@@ -113,10 +113,19 @@ it takes away the wires of every net named in ``route_drc.rpt`` and routes those
 their guides with every other wire kept, and fails if violations remain. ``make`` takes a
 ``route_failed.odb`` newer than ``route.inputs`` as the route of the same inputs and goes straight
 to the mend, so the 2 h 34 min route is not run again. The mend was started by hand on this
-run's ``route_failed.odb`` at 09:32; its router found no violation in the first 20% of its first
-iteration by 09:42, about 3.3 minutes for each tenth. It was still running at landing, so no
-routed or extracted figure of this layout, no sign-off run and no own check of it is claimed
-here. The remaining steps are the mend, the final stage (about 20 minutes), GDS, picture and the
+run's ``route_failed.odb`` at 09:32. Its first iteration went over the whole tile in 32 min 55 s
+(the router visits every region even with one net unrouted) and ended with two M6 violations,
+one end-of-line and one spacing, the same kinds and count as the route's. The mend was stopped
+in its second iteration, at 10:12, to land, before it wrote its violation report, so where the
+two lie was not read; the mend has not been seen to mend this case. By reasoning, the cause lies
+in the guide rather than the wire: the top's M6 wire runs along u_port4's east edge, inside the
+partition abstract's M6 obstruction, which the abstract draws bloated over the partition's M6
+shapes, and routing the net again from the same guide leads it back there. A routing blockage on
+M6 along the partition's edge, or the port 4 scan-clock buffers placed so that the net need not
+run there, should keep the wire a track away. No routed or extracted figure of this layout, no
+sign-off run and no own check of it exists yet.
+
+The remaining steps are a route without those violations, the final stage (about 20 minutes), GDS, picture and the
 tile's views, then the hand-off check, the reset-spread check, the own checks and the whole
 sign-off run (1 h 46 min in run tile_route_13).
 

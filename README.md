@@ -55,8 +55,9 @@ tile's hand-off views and checks the spread of the core reset synchronizers. The
 current RTL and flow has reached its detailed route (run tile_route_14): its global route had no
 overflow and met setup (+1.0 ps) and hold (+3.5 ps) on its estimate, and the detailed route left
 two violations on one top clock net at u_port4's edge. The flow's route mend
-(`flow/sms_tile/route_mend.tcl`), which routes the nets with violations again, was running on that
-route at landing, so no routed figure, sign-off run or own check of this layout exists yet.
+(`flow/sms_tile/route_mend.tcl`), which routes the nets with violations again from their guides,
+ended its first pass with two M6 violations of the same kinds, so no routed figure, sign-off
+run or own check of this layout exists yet.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS in both modes
 on the routed GDS of run port_route_8 (26 checks passed), and its own clock report, flat timing,
@@ -91,7 +92,9 @@ Open, with the run that measured it:
 
 - The tile of the current RTL and flow has not been routed clean or signed off. Its detailed route
   took 2 h 34 min and left two violations on `scan_clock_port4_clk` at u_port4's edge (M6
-  spacing); the route mend's first run was under way at landing (run tile_route_14). A rebuild of
+  spacing), and the route mend, which routes that net again from its guide, ended its first pass with
+two of the same kinds; the wire runs inside the partition abstract's M6 obstruction, where a
+blockage along the edge should keep it a track away (run tile_route_14). A rebuild of
   both levels with the tile's sign-off run does not fit in one working session: the partition
   takes about 1 h 50 min, the tile about 5 h to its detailed route, and the tile's sign-off run
   1 h 46 min (runs port_route_8, tile_route_14, tile_route_13). The partition's views could be committed and
