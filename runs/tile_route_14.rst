@@ -117,17 +117,30 @@ run's ``route_failed.odb`` at 09:32. Its first iteration went over the whole til
 (the router visits every region even with one net unrouted) and ended with two M6 violations,
 one end-of-line and one spacing, the same kinds and count as the route's. The mend was stopped
 in its second iteration, at 10:12, to land, before it wrote its violation report, so where the
-two lie was not read; the mend has not been seen to mend this case. By reasoning, the cause lies
-in the guide rather than the wire: the top's M6 wire runs along u_port4's east edge, inside the
-partition abstract's M6 obstruction, which the abstract draws bloated over the partition's M6
-shapes, and routing the net again from the same guide leads it back there. A routing blockage on
-M6 along the partition's edge, or the port 4 scan-clock buffers placed so that the net need not
-run there, should keep the wire a track away. No routed or extracted figure of this layout, no
-sign-off run and no own check of it exists yet.
+two lie was not read.
 
-The remaining steps are a route without those violations, the final stage (about 20 minutes), GDS, picture and the
-tile's views, then the hand-off check, the reset-spread check, the own checks and the whole
-sign-off run (1 h 46 min in run tile_route_13).
+The cause, read from ``route_failed.odb``: the partition's abstract obstructs M1 to M6 up to
+144.671 um, 31 nm short of its east outline at 144.702 um. The router ran the net down the first
+M7 track outside the outline (x = 144.720 um, wire 144.704 to 144.736 um) from y = 106.4 um to
+58.56 um and came down to M6 there, on its way to ``clkbuf_scan_port4_clk_1`` just east of the
+partition. The via's M6 enclosure starts at 144.693 um, 22 nm from the obstruction against the
+layer's 32 nm spacing; the marker is that gap. The guide leads along the outline, so neither the
+router's repair nor a route of the net again from the guide moved the via.
+
+The mend now (commit 5f879d8) fills, for each violation between a top net and a partition, the
+gap on the violation's layer between the abstract's obstruction and the outline on the side
+nearest the marker, and blocks the first track outside the outline on the layer above when that
+layer runs along the side: here M6 from 144.671 to 144.702 um and M7 from 144.671 to 144.734 um,
+over the partition's height. A read of ``route_failed.odb`` found no shape of another net in
+either. The blockages are taken away before ``routed.odb`` is written (the routed database has
+no block obstruction).
+
+``make build-tile`` took ``route_failed.odb`` to this mend at 15:04:57, alone on the machine. Its
+iterations ended with 34 violations (shorts, spacing and cut spacing on M5 to M7 round the net's
+new wire), 5, 2, 2 and 0 at the fourth, and it wrote ``routed.odb`` at 16:20:31 (1 h 16 min)
+with no violation in the router's report. The net now comes down the same M7 track only to
+y = 75.712 um, above u_port4's north outline, runs east on M6 there and goes down on the M7
+track at x = 144.848 um, 146 nm outside the east outline.
 
 The hand-off check was seen to fail while the tile had no final views: ``make -o abstract-tile
 handoff-tile`` listed the tile's GDS, LEF, four Liberty models, netlist and SPEF as missing
