@@ -14,7 +14,7 @@ TILE_PORT_VIEWS := $(wildcard $(BUILD)/sms_port/abstract/sms_port.lef $(BUILD)/s
 TILE_PORT_LEF := $(if $(TILE_PORT_VIEWS),,$(TILE_BUILD)/sms_port_outline.lef)
 
 .PHONY: synth-tile floorplan-tile pdn-tile place-tile congestion-tile timing-tile early-tile clean-tile tile-force
-.PHONY: cts-tile grt-tile route-tile eco-tile gds-tile final-picture-tile
+.PHONY: cts-tile grt-tile route-tile eco-tile eco-swap-tile gds-tile final-picture-tile
 synth-tile: $(TILE_BUILD)/synth.v
 floorplan-tile: $(TILE_BUILD)/floorplan.odb
 pdn-tile: $(TILE_BUILD)/pdn.odb
@@ -25,6 +25,7 @@ cts-tile: $(TILE_BUILD)/clock.odb
 grt-tile: $(TILE_BUILD)/global_route.odb
 route-tile: $(TILE_BUILD)/final.odb
 eco-tile: $(TILE_BUILD)/eco.odb
+eco-swap-tile: $(TILE_BUILD)/eco_swap.odb
 gds-tile: $(TILE_BUILD)/final.gds
 final-picture-tile: $(TILE_BUILD)/final.png
 
@@ -170,11 +171,34 @@ $(TILE_BUILD)/eco.odb: $(TILE_BUILD)/eco.inputs
 	$(call tile_openroad,openroad,flow/$(TILE)/eco_route.tcl,$(TILE_BUILD)/eco_route.log)
 	@cat $(TILE_BUILD)/eco_route/summary.txt
 
-# Fill, the final database, DEF, netlist and SPEF. The final stage reads the detailed route, or
-# with TILE_ECO=1 the ECO's database. The ECO is not the default: its route from the guides had not
+# The swap ECO on the routed database, one mode a session (func, then shift): threshold-voltage
+# swaps for setup on the extracted parasitics, with every wire kept and no route after it
+# (eco_swap.tcl chooses the swaps, eco_swap_apply.tcl makes them in a session of its own and
+# fails when anything but a master changed or a net lost its wires).
+$(TILE_BUILD)/eco_swap_func.inputs: $(TILE_BUILD)/routed.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/routed.odb flow/$(TILE)/eco_swap.tcl flow/$(TILE)/eco_swap_apply.tcl $(TILE_TREES) constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/eco_swap_func.odb: $(TILE_BUILD)/eco_swap_func.inputs
+	$(call tile_openroad,ECO_MODE=func ECO_IN=$(TILE_BUILD)/routed.odb openroad,flow/$(TILE)/eco_swap.tcl,$(TILE_BUILD)/eco_swap_func.log)
+	@cat $(TILE_BUILD)/eco_swap_func/summary.txt
+	$(call tile_openroad,ECO_MODE=func ECO_IN=$(TILE_BUILD)/routed.odb ECO_OUT=$@ openroad,flow/$(TILE)/eco_swap_apply.tcl,$(TILE_BUILD)/eco_swap_func_apply.log)
+	@cat $(TILE_BUILD)/eco_swap_func/apply.txt
+
+$(TILE_BUILD)/eco_swap.inputs: $(TILE_BUILD)/eco_swap_func.odb tile-force
+	$(call tile_hash_inputs,$(TILE_BUILD)/eco_swap_func.odb flow/$(TILE)/eco_swap.tcl flow/$(TILE)/eco_swap_apply.tcl $(TILE_TREES) constraints/$(TILE)_shift.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
+
+$(TILE_BUILD)/eco_swap.odb: $(TILE_BUILD)/eco_swap.inputs
+	$(call tile_openroad,ECO_MODE=shift ECO_IN=$(TILE_BUILD)/eco_swap_func.odb openroad,flow/$(TILE)/eco_swap.tcl,$(TILE_BUILD)/eco_swap_shift.log)
+	@cat $(TILE_BUILD)/eco_swap_shift/summary.txt
+	$(call tile_openroad,ECO_MODE=shift ECO_IN=$(TILE_BUILD)/eco_swap_func.odb ECO_OUT=$@ openroad,flow/$(TILE)/eco_swap_apply.tcl,$(TILE_BUILD)/eco_swap_shift_apply.log)
+	@cat $(TILE_BUILD)/eco_swap_shift/apply.txt
+
+# Fill, the final database, DEF, netlist and SPEF. The final stage reads the swap ECO's database
+# (TILE_ECO=swap, the default), the detailed route itself (TILE_ECO=0), or the database of the ECO
+# with hold and port buffers and a route from the guides (TILE_ECO=1), whose route had not
 # converged after five iterations and two hours (run tile_route_13).
-TILE_ECO ?= 0
-TILE_ROUTED := $(if $(filter 1,$(TILE_ECO)),$(TILE_BUILD)/eco.odb,$(TILE_BUILD)/routed.odb)
+TILE_ECO ?= swap
+TILE_ROUTED := $(TILE_BUILD)/$(if $(filter 1,$(TILE_ECO)),eco.odb,$(if $(filter swap,$(TILE_ECO)),eco_swap.odb,routed.odb))
 $(TILE_BUILD)/final.inputs: $(TILE_ROUTED) tile-force
 	$(call tile_hash_inputs,$(TILE_ROUTED) flow/$(TILE)/final.tcl $(TILE_TREES) constraints/$(TILE)_func.sdc /opt/signoff/sdc.tcl $(TILE_STAGE),openroad -version)
 
