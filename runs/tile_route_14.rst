@@ -142,6 +142,62 @@ with no violation in the router's report. The net now comes down the same M7 tra
 y = 75.712 um, above u_port4's north outline, runs east on M6 there and goes down on the M7
 track at x = 144.848 um, 146 nm outside the east outline.
 
+The routed tile and the swap ECO
+--------------------------------
+
+The final stage on ``routed.odb`` (run by ``make build-tile`` at 16:20, 27 min) timed the
+extracted tile at setup -147.0 ps at SS (TNS -34,881.1 ps, 2,084 endpoints) and hold +2.6 ps at
+FF, in func on the partition's abstract. The worst paths are the register port's write data into
+u_port3 (``u_reg_port.bus_wdata_reg[2]`` to ``u_port3/cfg_wdata[2]``: five BUFx2 and BUFx3 RVT
+repeaters at 138 to 186 ps of slew, 678 ps of the path), the read data into the partitions and
+the write words of the banks. The global route's estimate had +1.0 ps.
+
+The flow now has a swap ECO between the route and the final stage (commit c5a52f8,
+``flow/sms_tile/eco_swap.tcl`` and ``eco_swap_apply.tcl``). In each mode the resizer chooses
+RVT-to-LVT swaps on the routed tile's own extraction; a second session makes them with the
+database's swap and fails if a swap is not between twins of the same size and pin shapes or if a
+net loses a wire. The first try made the swaps in the resizer's session without the global
+router's incremental mode, and OpenROAD stopped with signal 11 in
+``GRouteDbCbk::instItermsDirty`` at the first swap; with that mode on the router's callback takes
+the swapped cells' wires off, hence the second session. A ``swaps.txt`` line from
+BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R stopped the apply with FLW-0894 (the check seen to fail on
+a bad input); the check that no net loses a wire was not seen to fail on a bad input.
+
+==============================================  ==================  ==================
+figure (flow's timer, extracted, abstract)       routed              swap ECO
+==============================================  ==================  ==================
+func setup WNS / TNS (SS)                       -147.0 / -34,881.1  +10.0 / 0 ps
+func hold WNS (FF)                              +2.6 ps             +2.6 ps
+shift setup WNS / hold WNS (SS / FF)            -                   +189.8 / +5.3 ps
+threshold-voltage swaps                         -                   2,684 (func), 0 (shift)
+nets that lost their wires                      -                   0
+==============================================  ==================  ==================
+
+The ECO took 16 minutes in all (17:04 to 17:20), and the final stage on its database 24 minutes,
+with the same figures (+10.0 / +2.6 ps); the top's cell area stays 7,174.7 um2 with 9,085 hold
+buffers (9.23%). GDS (200 cells under sms_tile), picture (``runs/tile_route_14.png``) and the
+tile's abstract LEF and four Liberty models followed by 17:55, and ``make handoff-tile`` then
+listed every hand-off view of both levels (``hand-off views: 0 missing``).
+
+Own checks on this layout (make targets, figures from their summaries):
+
+- ``check-reset-spread``: PASS. The core_rst_n synchronizers' sampling points spread 754.4 ps at
+  SS against a limit of 895.9 ps, and 427.3 ps at FF against 926.5 ps (17 stages, from
+  ``u_core_reset_sync`` to ``u_port7/u_core_crossing_reset_sync``).
+- ``flat-timing`` (the tile flat with the partitions' routed netlists): func SS setup -45.8 ps
+  (3,050 endpoints, TNS -38,921.6 ps; worst ``u_reg_port.bus_wdata_reg[3]`` into
+  ``u_port7/u_regs.write_data_reg[3]``, and -18.5 ps from the partitions into the banks' write
+  words), func FF hold +2.6 ps and setup +246.9 ps, shift SS setup +71.0 ps and hold +13.8 ps.
+  The swaps were chosen on the partition's abstract, on which the flow's timer reads +10.0 ps;
+  the flat netlist reads the crossings into and out of the partitions worse, and no swap was
+  chosen on it.
+- ``clock-report-tile``: FAIL, 10 items in func and 40 in shift. core_clk reaches the partitions'
+  pins at 332.9 to 350.2 ps at SS against 310 ps, and spreads 187.2 ps across the hierarchy at SS
+  (150.0 ps at FF) against 100 ps; inside each partition the tree spreads 31.1 to 33.2 ps. In
+  shift the scan clock reaches the latest flop at 915.2 ps (595), the port trees spread 93.1 to
+  112.6 ps against 80 ps, and each partition's port_clk pin comes 223.1 to 268.3 ps after its
+  core_clk pin at SS against 100 ps.
+
 The hand-off check was seen to fail while the tile had no final views: ``make -o abstract-tile
 handoff-tile`` listed the tile's GDS, LEF, four Liberty models, netlist and SPEF as missing
 (``hand-off views: 8 missing``) and stopped with an error.

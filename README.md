@@ -184,7 +184,15 @@ mend (`flow/sms_tile/route_mend.tcl`) routes the nets named in them again, and t
 only if none remain. Other targets: `make model` runs the two Murphi models (rumur, about 4 minutes, outside CI),
 `make bench` builds and runs the testbench with Verilator, `make place-tile` places the tile on
 the partition's abstract, and `make scan-shift` and `make reset-unknowns` run the gate-level scan
-shift and four-state reset simulations. `make eco-tile` runs the tile's ECO on the routed database (threshold-voltage swaps and hold buffers in both modes, then a route of the whole tile from the guides, which the route stage does in 81 minutes, run tile_route_12), and `make TILE_ECO=1 route-tile` takes it into the final stage. `make abstract-tile` writes the routed tile's abstract LEF and its Liberty models for func and
+shift and four-state reset simulations. Between the detailed route and the final stage the tile
+goes through its swap ECO (`make eco-swap-tile`, `flow/sms_tile/eco_swap.tcl` and
+`eco_swap_apply.tcl`): on the routed tile's own extraction, in func and then in shift, the
+resizer chooses RVT-to-LVT swaps for setup, and a session of their own makes them with every wire
+kept, failing if a swap is not between twins of the same size and pins or a net loses a wire; no
+route follows (run tile_route_14). `make TILE_ECO=0 route-tile` takes the route without it.
+`make eco-tile` runs the other ECO (swaps and hold buffers in both modes, then a route of the
+whole tile from the guides, which had not converged after two hours in run tile_route_13), and
+`make TILE_ECO=1 route-tile` takes that into the final stage. `make abstract-tile` writes the routed tile's abstract LEF and its Liberty models for func and
 shift at SS and FF, each model in an OpenROAD session of its own, and `make handoff-tile` fails
 unless every hand-off view of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) is there.
 `make check-reset-spread` times the routed tile flat in func at SS and FF and fails when the
