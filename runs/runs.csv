@@ -76,3 +76,4 @@ tile_route_14,sms_tile,global_route,371ec54,1.0,0.0,3.5,0,,7174.7,,runs/tile_rou
 tile_route_14,sms_tile,route,371ec54,,,,0,2,,,runs/tile_route_14.rst
 tile_route_14_mend,sms_tile,route,5f879d8,-147.0,-34881.1,2.6,0,0,7174.7,,runs/tile_route_14.rst
 tile_route_14_swap,sms_tile,eco,c5a52f8,10.0,0.0,2.6,0,0,7174.7,,runs/tile_route_14.rst
+tile_route_14,sms_tile,signoff,c5a52f8,10.0,0.0,2.6,0,324,7174.7,24551,runs/tile_route_14.rst

@@ -201,3 +201,30 @@ Own checks on this layout (make targets, figures from their summaries):
 The hand-off check was seen to fail while the tile had no final views: ``make -o abstract-tile
 handoff-tile`` listed the tile's GDS, LEF, four Liberty models, netlist and SPEF as missing
 (``hand-off views: 8 missing``) and stopped with an error.
+
+Sign-off's whole run
+--------------------
+
+``signoff run signoff/sms_tile.toml -j 8 --out build/signoff/sms_tile --record`` started at 18:39
+on the GDS and views of the swap ECO's final stage, beside the own checks. By 20:31 it had
+reported:
+
+- PASS: lock, size, design, structure, equiv, bench, coverage, rtl, crossings, placement,
+  gatesim, mutants, grid, power, parasitics, corners.
+- slack: 36 of 37 items passed. Setup +10.0 ps (func, SS), +212.4 ps (TT) and +258.5 ps (FF);
+  shift +189.8 ps (SS); hold +2.6 ps (FF), +9.5 ps (TT) and +13.8 ps (SS) in both modes, as
+  read from the run's setup and hold reports. The one failing item is that signoff/pending still
+  held a row for sms_tile:slack with nothing failing under it; the row is now removed.
+- lvs open on ``wells`` alone (the ``tool:`` row): 1,032 n-wells listed (1,024 in run
+  tile_route_13). ``make check-wells-tile`` passed on the same GDS: 4,136 n-well pieces, none
+  without a tap. Why the item lists eight more wells than before was not read.
+- drc open on ``rule/M4.S.2`` alone: 324 markers in 432 sampled windows, the first at
+  (423.62, 183.85) um, at a memory's west edge as before (248 in tile_route_13).
+
+Its electrical, clocks, ir, routing, macros and levels items had not reported when these figures
+were landed, so the run's verdict, and whether the transition, port-buffer, clock-slew and IR
+items of run tile_route_13 still stand on this layout, are not known here.
+
+Own checks beside it: ``area-report-tile`` PASS (hold buffers 9.23% of the top's cell area,
+func 9.02%, shift 0.21%; no SLVT cell), ``check-wells-tile`` PASS, ``reset-unknowns-tile`` 17 of 17
+passed, ``scan-shift-tile`` 18 of 18 passed (the gate-level scan shift of the final netlists).

@@ -8,7 +8,7 @@ sixteen 256x64 banks, keeps one pointer queue per output in a 64x64 two-port reg
 reads one cell every two core cycles into a register that every partition sees. At full load the
 tile carries 425 Gb/s.
 
-![Routed tile: eight partitions in two rows, the 16 banks and the queue RAM in the 200 um strip between them (run tile_route_6)](runs/tile_route_6.png)
+![Routed tile: eight partitions in two rows, the 16 banks and the queue RAM in the 200 um strip between them (run tile_route_14)](runs/tile_route_14.png)
 
 The specification is in [doc/interface.rst](doc/interface.rst) (ports, registers, protocols,
 resets) and [doc/plan.rst](doc/plan.rst) (floorplan, clocking, pipeline, budgets, protocol
@@ -25,39 +25,34 @@ is an estimate. Each figure names the run record under `runs/` or the CI step th
 
 | target | limit | sms_port | sms_tile | source |
 |---|---|---|---|---|
-| core clock, setup | 941 ps, slack >= 0 | +15.7 ps signed off (port_route_8) | -167.1 ps in sign-off's whole run (1,734 of 19,678 endpoints) and in the flow's extracted timing, -15.7 ps at global route (estimate); flat across the hierarchy -182.4 ps (5,736 endpoints, TNS -332,815.7 ps); RVT-to-LVT swaps on the routed database reach +4.0 ps on its extraction before rerouting (trial) | port_route_6, tile_route_12, tile_route_13 |
-| hold at FF | slack >= 0 | +6.7 ps signed off; in shift it holds with either clock pin up to about 100 ps late | sign-off: func -5.5 ps (3 endpoints), shift -32.2 ps at FF (13 endpoints), -15.2 ps at SS; flat: func -5.5 ps (3 top scan inputs), shift -32.2 ps in the top (208 endpoints), inside the partitions +12.7 ps in shift (-84.3 ps before their skew repair, tile_route_6) | port_route_3, tile_route_12, tile_route_13 |
+| core clock, setup | 941 ps, slack >= 0 | +15.7 ps signed off (port_route_8) | +10.0 ps in sign-off's whole run (func, SS; shift +189.8 ps), as on the flow's extracted timing after the swap ECO (2,684 RVT-to-LVT swaps; -147.0 ps as routed, +1.0 ps at global route, estimate); flat across the hierarchy -45.8 ps (3,050 endpoints, TNS -38,921.6 ps) | tile_route_14 |
+| hold at FF | slack >= 0 | +6.7 ps signed off; in shift it holds with either clock pin up to about 100 ps late | sign-off: +2.6 ps at FF, +9.5 ps at TT and +13.8 ps at SS in both modes; flow: func +2.6 ps, shift +5.3 ps; flat: func +2.6 ps, shift -7.3 ps inside u_port3 (31 endpoints of the partitions, egress FIFO into tx_data), +13.8 ps at SS | tile_route_14 |
 | link budgets | 783 ps in and out at the tile | 723 ps at the partition, signed off | met after the trees with the tile's link flops (the partition's own flops missed by 175 ps) | port_route_2, tile_clock_3, tile_clock_6 |
 | sustained throughput | 425 Gb/s (goal >= 424.5) | tested where it stands | 425.01 Gb/s | signoff-function, 24 December |
-| cells | about 26,000 / 18,000 | 26,646 synthesized (port_route_8) | 23,939 synthesized with the link flops (top's own logic) | port_place_3, port_clock_1, synth-tile |
-| outline | about 1:2 at 52% | 140.67 x 71.55 um, 51.96% at the floorplan, 60.13% routed (port_route_8) | 593.3 x 350.2 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, floorplan of the tile |
-| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 206.6 ps (port_route_8) | flat 554.7 ps to the latest flop; partition pins 350.5 to 365.1 ps, 191.2 to 192.7 ps inside (func, SS); in shift 951.6 ps | port_route_3, tile_route_12 |
-| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.0 ps (port_route_8) | 24.9 ps inside each partition; 224.2 ps across the hierarchy (func, SS, flat); the top's registers 84.9 ps (flow's routed report) | port_route_3, tile_route_12 |
-| port_clk insertion and skew | <= 350 ps, <= 80 ps | 119.7 ps, 10.8 ps (port_route_8) | 113.9 to 121.1 ps inside the partitions; skew 65.0 to 73.3 ps in func, 92.2 to 120.4 ps in shift (SS); in shift each partition's port_clk pin 143.6 to 211.2 ps after its core_clk pin, against the 100 ps its repair allows | port_route_3, tile_route_12 |
-| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.32% (func 4.24%, shift 1.08%, port_route_8) | 8.31% routed (func 7.76%, shift 0.55%), own area report | port_route_3, tile_route_12 |
-| SLVT cells | <= 35% | 5.14% of cells (port_route_8) | none | port_route_2, tile_route_12 |
+| cells | about 26,000 / 18,000 | 26,646 synthesized (port_route_8) | 24,551 synthesized with the link flops and the reset gates (top's own logic) | port_place_3, port_clock_1, tile_route_14 |
+| outline | about 1:2 at 52% | 140.67 x 71.55 um, 51.96% at the floorplan, 60.13% routed (port_route_8) | 594.99 x 351.294 um, with a 4 um channel round the partition rows | port_place_2, port_route_3, tile_route_14 |
+| core_clk insertion | <= 595 ps from the tile root (310 ps to the partition pin, 255 ps inside) | latest flop 206.6 ps (port_route_8) | flat 555.1 ps to the latest flop; partition pins 332.9 to 350.2 ps, 200.1 to 203.6 ps inside (func, SS); in shift 915.2 ps | port_route_3, tile_route_14 |
+| core_clk skew | <= 80 ps in a partition, <= 100 ps across | 26.0 ps (port_route_8) | 31.1 to 33.2 ps inside each partition; 187.2 ps across the hierarchy (func, SS, flat); the top's registers 92.7 ps (flow's routed report) | port_route_3, tile_route_14 |
+| port_clk insertion and skew | <= 350 ps, <= 80 ps | 119.7 ps, 10.8 ps (port_route_8) | 106.8 to 113.1 ps inside the partitions; skew 64.1 to 70.6 ps in func, 93.1 to 112.6 ps in shift (SS); in shift each partition's port_clk pin 223.1 to 268.3 ps after its core_clk pin, against the 100 ps its repair allows | port_route_3, tile_route_14 |
+| hold buffers | <= 8% (partition), <= 10% (top) of cell area | 5.32% (func 4.24%, shift 1.08%, port_route_8) | 9.23% routed (func 9.02%, shift 0.21%), own area report | port_route_3, tile_route_14 |
+| SLVT cells | <= 35% | 5.14% of cells (port_route_8) | none | port_route_2, tile_route_14 |
 | top channels | <= 10 um | - | 8.12 um between partitions, 10 um at the banks, 4 um round the partition rows | tile_place_3, tile_place_4 |
-| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after 10 iterations | check-floorplan-port, tile_route_12 |
-| global-route overflow | 0 | 0 | 0 after the first route (8 rounds, 66.5 min, layers derated by 0.20, 12 regions left after five rounds) and after every incremental route (tile_route_12); 246 of the 258 regions left after five rounds were one scan_mode net across a partition row, which the flow now mends (tile_route_11); at 0.25, 22 rounds (3 h 17 min) with the leaf delays | port_clock_1, tile_route_12, tile_route_11, tile_route_8 |
-| static IR drop | <= 1.5% per level (3% in all) | 0.23%, passes sign-off's ir check (port_route_8) | VDD 3.30%, VSS 1.80% at the queue RAM (sign-off's ir check, open; 6.15% and 3.81% in tile_route_4) | port_route_2, release_1, tile_route_13 |
+| routing layers | M1-M6 / M1-M7 | M6 and below | M7 and below, no router violation after the route mend | check-floorplan-port, tile_route_14 |
+| global-route overflow | 0 | 0 | 0 after the first route and after both incremental routes (tile_route_14); 246 of the 258 regions left after five rounds in tile_route_11 were one scan_mode net across a partition row, which the flow mends | port_clock_1, tile_route_14, tile_route_11 |
+| static IR drop | <= 1.5% per level (3% in all) | 0.23%, passes sign-off's ir check (port_route_8) | sign-off's whole run on this layout had not reported ir when this landed; VDD 3.30%, VSS 1.80% at the queue RAM on the previous layout (tile_route_13) | port_route_2, tile_route_14 |
 | mutants | 26 of 30 and 14 of 20 | own draw: 29 of 30 and 19 of 20 | 27 of 30 and 20 of 20 | signoff runs with mutants on 26 December (port_route_3, signoff-function) |
 | coverage | 90% lines and branches | own bench: 97.1% of lines, 97.2% of branches | 100% of lines and branches | port_route_8, signoff-function |
 
 Figures marked as estimates rest on placement parasitics, the partition's abstract and the SRAMs'
 typical-only views.
 
-The partition column is of the current RTL and flow (run port_route_8). The tile column is of the
-previous layout, built from the RTL before commit e7b2816 and the flow before commit 371ec54 (runs
-tile_route_12 and tile_route_13). Since then the clock-crossing FIFOs' storage and the register
-port's held request fields and response have lost their reset, every RTL assertion turns off in
-test mode, synthesis keeps each synchronous reset in front of its flop, and the flow writes the
-tile's hand-off views and checks the spread of the core reset synchronizers. The tile of the
-current RTL and flow has reached its detailed route (run tile_route_14): its global route had no
-overflow and met setup (+1.0 ps) and hold (+3.5 ps) on its estimate, and the detailed route left
-two violations on one top clock net at u_port4's edge. The flow's route mend
-(`flow/sms_tile/route_mend.tcl`), which routes the nets with violations again from their guides,
-ended its first pass with two M6 violations of the same kinds, so no routed figure, sign-off
-run or own check of this layout exists yet.
+The partition column is of the current RTL and flow (run port_route_8), and the tile column of
+the tile built on it from the same RTL and flow (run tile_route_14). Its detailed route left two
+M6 violations between a top clock net and u_port4's edge, which the flow's route mend cleared
+with routing blockages in the gap between the partition abstract's obstruction and its outline.
+As routed the tile missed setup by 147.0 ps on its extraction, and the flow's swap ECO on the
+routed database (2,684 RVT-to-LVT swaps, every wire kept, no route after it) took it to +10.0 ps
+with hold at +2.6 ps.
 
 The partition is signed off: `signoff run signoff/sms_port.toml` gave SIGNOFF PASS in both modes
 on the routed GDS of run port_route_8 (26 checks passed), and its own clock report, flat timing,
@@ -67,15 +62,16 @@ design description, all twelve bench runs on the RTL, mutants and coverage, the 
 the partition's flow through global placement, the early sign-off checks of both levels, and the
 floorplan and scan check of the placed partition and the well-tap check, each with its bad cases.
 
-The tile is not signed off. The last whole sign-off run of a routed tile (run
-tile_route_13, on the GDS of run tile_route_12, 1 h 46 min at `-j 8`) passed 22 checks, among
-them bench, gatesim, equiv, rtl, routing, power (154.0 mW), macros, grid and levels, and left
-open the slack, electrical, clocks, ir and lvs items listed below. Sign-off's lvs `wells` item
-counts only the tile's own tap cells and so lists the partitions' 1,024 row wells, whose taps lie
-in the partition's GDS. That item stays open as a `tool:` row, and `make check-wells-tile`
-(`scripts/check_wells.py`, with bad cases in CI) stands in for it: every n-well piece of the
-tile's GDS, the partitions' included, touches a tap (4,102 pieces on the GDS of run
-tile_route_12).
+The tile is not signed off. Sign-off's whole run on the GDS of run tile_route_14 (`-j 8`,
+started at 18:39) had, when this landed, passed lock, size, design, structure, equiv, bench,
+coverage, rtl, crossings, placement, gatesim, mutants, grid, power, parasitics and corners, and
+its slack item met setup (+10.0 ps) and hold (+2.6 ps) in both modes at every corner, failing only
+because signoff/pending still held a row for it (now removed). It left lvs and drc open (listed
+below); its electrical, clocks, ir, routing, macros and levels items were still running. Sign-off's lvs `wells` item counts only the tile's own tap cells and so lists the
+partitions' row wells (1,032 on this GDS), whose taps lie in the partition's GDS. That item stays
+open as a `tool:` row, and `make check-wells-tile` (`scripts/check_wells.py`, with bad cases in CI)
+stands in for it: every n-well piece of the tile's GDS, the partitions' included, touches a tap
+(4,136 pieces, 0 untapped, run tile_route_14).
 
 The tile's link pins each meet one flop of the tile on their port clock (`sms_link_stage`), since
 sign-off counts the link budgets from the tile's own registers and the partition's flops sit
@@ -90,47 +86,41 @@ tile_route_12).
 
 Open, with the run that measured it:
 
-- The tile of the current RTL and flow has not been routed clean or signed off. Its detailed route
-  took 2 h 34 min and left two violations on `scan_clock_port4_clk` at u_port4's edge (M6
-  spacing), and the route mend, which routes that net again from its guide, ended its first pass with
-two of the same kinds; the wire runs inside the partition abstract's M6 obstruction, where a
-blockage along the edge should keep it a track away (run tile_route_14). A rebuild of
-  both levels with the tile's sign-off run does not fit in one working session: the partition
-  takes about 1 h 50 min, the tile about 5 h to its detailed route, and the tile's sign-off run
-  1 h 46 min (runs port_route_8, tile_route_14, tile_route_13). The partition's views could be committed and
-  checked by sign-off's `rebuilt` item, so that the tile need not wait for the partition.
-- Setup misses by 167.1 ps at SS on the write-data wires from the partitions into the banks and
-  the read-data wires into the partitions (sign-off's whole run tile_route_13 and the flow's
-  extracted timing; -182.4 ps flat across the hierarchy, 5,736 endpoints), against -15.7 ps at
-  the global route (run tile_route_12). Timed again on the global route's estimate, the worst
-  paths lose 167 to 214 ps, half in the cells: their repeaters carry 1.4 to 1.7 times the
-  estimated load (`make compare-paths-tile`, `make fit-rc-tile`). On the routed database's own
-  extraction, RVT-to-LVT swaps alone take setup to +4.0 ps (3,277 swaps, trial in run
-  tile_route_13). The flow's ECO stage (`make eco-tile`: swaps and hold buffers in both modes and
-  output-port buffers, then the tile routed again from its guides) does that in both modes in
-  about 8 minutes before the route, but its route has not been run to its end, so the final stage
-  takes the ECO only with `TILE_ECO=1` (run tile_route_13).
-- The partitions' core_clk pins at 350.5 to 365.1 ps against 310 ps (flat, SS). Three tree
+- Sign-off's whole run of the tile on run tile_route_14 had not finished its electrical, clocks,
+  ir, routing, macros and levels items when this landed; the rows below that name run
+  tile_route_13 are of the previous layout.
+- Setup flat across the hierarchy misses by 45.8 ps at SS (3,050 endpoints, TNS -38,921.6 ps):
+  the register port's write data into the partitions' register blocks and the partitions' data
+  into the banks' write words (-18.5 ps). The swap ECO chose its swaps on the partition's
+  abstract, on which the flow reads +10.0 ps; no swap was chosen on the flat netlist (run
+  tile_route_14).
+- The partitions' core_clk pins at 332.9 to 350.2 ps against 310 ps (flat, SS). Three tree
   designs have missed it; the root at the north-edge mux is about 430 um from the farthest pins
-  (runs tile_route_12, tile_clock_9).
-- core_clk spread across the hierarchy of 224.2 ps against 100 ps (flat, SS). The top's own
-  registers spread 84.9 ps and the memories' clock pins lie at 330.5 to 533.9 ps (run
-  tile_route_12).
-- In shift the top misses hold by 32.2 ps at FF on 208 endpoints of its own (flat; the global
-  route repairs func hold only), and setup by 94.4 ps at SS on `core_rst_n` into `u_port7`'s
-  reset synchronizer (the flow's timer, on the partition's abstract, reads +39.5 ps). Sign-off
-  reads shift hold -32.2 ps at FF and -15.2 ps at SS. The tile delivers each partition's
-  port_clk 143.6 to 211.2 ps after its core_clk in shift, against the 100 ps that the partition's
-  repair allows, although hold inside the partitions holds (+12.7 ps at FF) (run tile_route_12).
-- Routed hold in func misses by 5.5 ps at FF on three scan inputs of the top (run tile_route_12).
-- Static IR drop at the queue RAM: VDD 3.30% and VSS 1.80% against 1.5% (run tile_route_13).
+  (runs tile_route_14, tile_clock_9).
+- core_clk spread across the hierarchy of 187.2 ps against 100 ps (flat, SS; 150.0 ps at FF).
+  The top's own registers spread 92.7 ps and the memories' clock pins lie at 368.0 to 554.2 ps
+  (flow's routed report, run tile_route_14).
+- In shift, flat hold misses by 7.3 ps at FF inside u_port3 on 31 endpoints (egress FIFO storage
+  into tx_data; u_port1 and u_port2 hold by 0.5 and 0.7 ps). The tile delivers each partition's
+  port_clk 223.1 to 268.3 ps after its core_clk at SS against the 100 ps that the partition's
+  repair allows; the port trees spread 93.1 to 112.6 ps against 80 ps and the scan clock reaches
+  the latest flop at 915.2 ps against 595 ps (own clock report, run tile_route_14).
+- Static IR drop at the queue RAM: VDD 3.30% and VSS 1.80% against 1.5%, on the previous layout
+  (run tile_route_13); not yet read on this one.
 - 677 pins over the 320 ps transition limit at SS, four scan_out ports driven by a partition pin
   with no buffer, and clock slew of 89.7 ps against 60 ps at TT on five of the register port's
-  clock pins (run tile_route_13).
-- 248 markers of the M4 spacing rule in the whole run tile_route_13 at the memories' west edges,
-  where the kit's abstract puts each signal pin 24 nm from a supply stripe and the tile's wire
-  into the pin ends 36 nm from it. Drawing the pins on the pin datatype alone gave the same
-  markers (run tile_route_4).
+  clock pins, on the previous layout (run tile_route_13); not yet read on this one. The swap ECO
+  adds no port buffer.
+- 324 markers of the M4 spacing rule in the whole run on run tile_route_14 (248 in tile_route_13),
+  the first at (423.62, 183.85) um, at the memories' west edges, where the kit's abstract puts
+  each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
+  Drawing the pins on the pin datatype alone gave the same markers (run tile_route_4).
+- The swap ECO's check that no net loses a wire has not been seen to fail on a bad input; its
+  check of the swaps themselves has (run tile_route_14).
+- A rebuild of both levels with the tile's sign-off run does not fit in one working session: the
+  partition takes about 1 h 50 min, the tile about 5 h to its detailed route and 1 h 16 min more
+  for this run's route mend, and the tile's sign-off run about 1 h 50 min (runs port_route_8,
+  tile_route_14, tile_route_13).
 - The routed partition fills 60.13% of its core against the 52% that sized it (run
   port_route_8).
 - Three mutants survive the tile's bench and two the partition's own draw in sign-off's mutants
