@@ -221,9 +221,12 @@ reported:
 - drc open on ``rule/M4.S.2`` alone: 324 markers in 432 sampled windows, the first at
   (423.62, 183.85) um, at a memory's west edge as before (248 in tile_route_13).
 
-Its electrical, clocks, ir, routing, macros and levels items had not reported when these figures
-were landed, so the run's verdict, and whether the transition, port-buffer, clock-slew and IR
-items of run tile_route_13 still stand on this layout, are not known here.
+- electrical open, 6 of 13 items: 296 pins over the 320 ps transition limit at SS in both modes
+  (worst ``row_crossing_buf_14/A`` 458.4 ps), 58 at TT and 38 at FF, and the four scan_out ports
+  driven straight by a partition pin (677 pins at SS in tile_route_13).
+
+Its clocks, ir, routing, macros and levels items had not reported when these figures
+were landed, so the run's verdict, and whether the clock-slew and IR items of run tile_route_13 still stand on this layout, are not known here.
 
 Own checks beside it: ``area-report-tile`` PASS (hold buffers 9.23% of the top's cell area,
 func 9.02%, shift 0.21%; no SLVT cell), ``check-wells-tile`` PASS, ``reset-unknowns-tile`` 17 of 17

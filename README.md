@@ -67,7 +67,8 @@ started at 18:39) had, when this landed, passed lock, size, design, structure, e
 coverage, rtl, crossings, placement, gatesim, mutants, grid, power, parasitics and corners, and
 its slack item met setup (+10.0 ps) and hold (+2.6 ps) in both modes at every corner, failing only
 because signoff/pending still held a row for it (now removed). It left lvs and drc open (listed
-below); its electrical, clocks, ir, routing, macros and levels items were still running. Sign-off's lvs `wells` item counts only the tile's own tap cells and so lists the
+below) and electrical open (transition and port buffers, below); its clocks, ir, routing, macros
+and levels items were still running. Sign-off's lvs `wells` item counts only the tile's own tap cells and so lists the
 partitions' row wells (1,032 on this GDS), whose taps lie in the partition's GDS. That item stays
 open as a `tool:` row, and `make check-wells-tile` (`scripts/check_wells.py`, with bad cases in CI)
 stands in for it: every n-well piece of the tile's GDS, the partitions' included, touches a tap
@@ -86,8 +87,8 @@ tile_route_12).
 
 Open, with the run that measured it:
 
-- Sign-off's whole run of the tile on run tile_route_14 had not finished its electrical, clocks,
-  ir, routing, macros and levels items when this landed; the rows below that name run
+- Sign-off's whole run of the tile on run tile_route_14 had not finished its clocks, ir, routing,
+  macros and levels items when this landed; the rows below that name run
   tile_route_13 are of the previous layout.
 - Setup flat across the hierarchy misses by 45.8 ps at SS (3,050 endpoints, TNS -38,921.6 ps):
   the register port's write data into the partitions' register blocks and the partitions' data
@@ -107,10 +108,11 @@ Open, with the run that measured it:
   the latest flop at 915.2 ps against 595 ps (own clock report, run tile_route_14).
 - Static IR drop at the queue RAM: VDD 3.30% and VSS 1.80% against 1.5%, on the previous layout
   (run tile_route_13); not yet read on this one.
-- 677 pins over the 320 ps transition limit at SS, four scan_out ports driven by a partition pin
-  with no buffer, and clock slew of 89.7 ps against 60 ps at TT on five of the register port's
-  clock pins, on the previous layout (run tile_route_13); not yet read on this one. The swap ECO
-  adds no port buffer.
+- 296 pins over the 320 ps transition limit at SS (58 at TT, 38 at FF) and four scan_out ports
+  driven by a partition pin with no buffer, in sign-off's electrical item on run tile_route_14
+  (677 pins in tile_route_13); the swap ECO adds no buffer. Clock slew of 89.7 ps against 60 ps
+  at TT on five of the register port's clock pins on the previous layout (run tile_route_13), not
+  yet read on this one.
 - 324 markers of the M4 spacing rule in the whole run on run tile_route_14 (248 in tile_route_13),
   the first at (423.62, 183.85) um, at the memories' west edges, where the kit's abstract puts
   each signal pin 24 nm from a supply stripe and the tile's wire into the pin ends 36 nm from it.
